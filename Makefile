@@ -13,7 +13,9 @@ export BUILD_DIR := $(abspath $(BUILD))
 CPUS ?= 0-5
 RUN = flock $(BUILD)/.lock taskset -c $(CPUS) /usr/bin/time -f "%e s elapsed, %M kB peak" -o
 YOSYS := yosys -q -c
-OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+THREADS ?= 6
+export THREADS
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 FLOW_FILES := flow/settings.tcl
 RTL_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -7,7 +7,7 @@ set build_dir $root/build/fhc
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir [file normalize $::env(BUILD_DIR)]
 }
-set threads 6
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # RTL files, as design.json lists them
 set design_json [read [open $root/design.json]]
