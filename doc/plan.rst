@@ -183,9 +183,21 @@ Entry fields
   names it, and the way choice finds those entries by comparing every entry's
   set with the fill's set.
 
+Table reads
+  Every read of the table at an entry index (the ROB head's two entries, the
+  read candidate, the fill slots and the released entries) decodes the index
+  to a one-hot select once and takes each field bit as an AND-OR over the
+  128 entries. Compared with a multiplexer tree for each bit, this saved
+  about 2,600 cells in synthesis and shortens the read. The free count gives
+  the scan's entry credit from thresholds of the registered count, and the
+  released entries are compared with S3's entry directly, so the lookup's
+  result in S3 reaches the credit flop through a few gates only.
+
 Fetch queue and read port
-  The queue holds 32 entry indices. A candidate register takes the oldest
-  entry's line through the table's one read port, and the commit check and
+  The queue holds 32 entry indices, and the oldest of them is also kept in a
+  register of its own, so that the queue's read multiplexer is not in front
+  of the table read. A candidate register takes the oldest entry's line
+  through the table's one read port, and the commit check and
   the AR register load run from that register in a later cycle, so reads go
   at most every second cycle (the far workload needs 0.29 a cycle). The read
   port serves the fill first. The check compares ``wr_commit_pos[31:6]``
@@ -202,8 +214,9 @@ Fill path
   ``m_axi_rready`` is high while a slot will be free in the next cycle. In
   the cycle after a response is taken, its entry's set is read from the
   table into the slot. The line then takes the tag port for two cycles. In
-  the first the tag word is read and the table is searched for the entries
-  that pin a way of that set; in the second the way is chosen, the word is
+  the first the tag word is read, the set's four valid bits are registered
+  with it, and the table is searched for the entries that pin a way of that
+  set; in the second the way is chosen, the word is
   written back with that way's field replaced, the slot's valid bit is set
   and the entry goes to ``FILL`` (or to ``LOST`` if the line is dropped). The
   slot then waits for ``fill_ready``, and a four-deep queue of entries pairs
@@ -485,15 +498,17 @@ of the near workload needs four or five cycles of output).
 
 The head's readiness, slot and ways are read through its entry indices from
 the table flops and registered, and the head issues from the registered values
-in the next cycle. This is not a broadcast: a line that the head names stays
-in ``HOLD`` until the head issues, because a steal never takes the head's own
-lines and an entry is freed only by its youngest descriptor's release. A far
-head loaded in the last cycle therefore waits one cycle before it issues
-anything. A head whose lines are not all held issues its literal run once on
-its own and then waits. A descriptor offered from S3 to a copy unit that is
-not ready is written, and issues from the head one or two cycles later. At 96
-descriptors the ROB is about 12,900 cells in synthesis, most of them the
-ring's flops and its read multiplexer.
+in the next cycle. The issue choice (the head, its literal run alone, or the
+descriptor in S3) is registered with the readiness, so the multiplexer in
+front of the copy unit is steered from flops. This is not a broadcast: a line
+that the head names stays in ``HOLD`` until the head issues, because a steal
+never takes the head's own lines and an entry is freed only by its youngest
+descriptor's release. A far head loaded in the last cycle therefore waits one
+cycle before it issues anything. A head whose lines are not all held issues
+its literal run once on its own and then waits. A descriptor offered from S3
+to a copy unit that is not ready is written, and issues from the head one or
+two cycles later. At 96 descriptors the ROB is about 12,900 cells in
+synthesis, most of them the ring's flops and its read multiplexer.
 
 Copy unit
 ---------
@@ -566,15 +581,18 @@ merged in the same cycle.
 Source rows
 ~~~~~~~~~~~
 
-Source rows are held by parity, even rows in one register and odd rows in
-the other (near bank 0 and bank 1, or rows 0 and 2 and rows 1 and 3 of a far
+Source rows are held by parity, even rows in one register and odd rows in the
+other (near bank 0 and bank 1, or rows 0 and 2 and rows 1 and 3 of a far
 piece's two lines). The two registers form a 64-byte ring indexed by the
 source position modulo 64, which one rotator of five 2:1 levels turns into
-the row. Each output row moves the window on by one source row, so a later
-slice reads at most one new row and keeps the other. The first slice reads
-both rows when it needs both, from the two banks or from two ways at once.
-Two rows of one way are read in consecutive cycles, the first of them in a
-cycle that plans no match slice.
+the row. The rotator's two input rows (the source registers in either order,
+or for a short offset the rows finished before and the row being built) are
+picked by one-hot selects that the X stage registers, one gate level ahead of
+the rotator. Each output row moves the window on by one source row, so a
+later slice reads at most one new row and keeps the other. The first slice
+reads both rows when it needs both, from the two banks or from two ways at
+once. Two rows of one way are read in consecutive cycles, the first of them
+in a cycle that plans no match slice.
 
 A near read always takes its bank, so that the bank enable waits for no
 forwarding check. In the X stage the near history looks the row up among its
@@ -605,9 +623,11 @@ written into their bank and loaded into the output register. A row takes the
 lowest free slot and carries its row number, and the bank writes, the output
 order and the forwarding all find their slot by comparing row numbers. The
 output register takes the oldest unsent row, or the row finished in this
-cycle when none waits, so an empty block adds no cycle. The plan stage plans
-a row only when enough slots are free for it and the two rows in the X and M
-stages. This is the only way ``out_tready`` holds the copy unit back.
+cycle when none waits, so an empty block adds no cycle. That choice is made
+without ``out_tready``, which arrives late in the cycle and only enables the
+load. The plan stage plans a row only when enough slots are free for it and
+the two rows in the X and M stages. This is the only way ``out_tready`` holds
+the copy unit back.
 
 A row that ends exactly where a descriptor without a frame end ends is held
 in its slot. The next descriptor decides it: an empty descriptor with a frame

@@ -144,7 +144,9 @@ module fhc_copy
   logic [9:0]  back_rows;
   logic [5:0]  near_amount;
   logic [6:0]  far_window;
-  logic [4:0]  first_amount;
+  logic [4:0]  near_first;
+  logic [6:0]  near_span;
+  logic [6:0]  far_span;
 
   assign start_byte = stream_tracker[4:0];
   assign match_start = stream_tracker + issue.lit_len[14:0];
@@ -157,7 +159,14 @@ module fhc_copy
   assign back_rows = 10'((16'(issue.offset) + 16'd31) >> 5);
   assign near_amount = {match_start[5], 5'b00000} - issue.offset[5:0];
   assign far_window = {1'b0, issue.line_offset} - {2'b00, match_start[4:0]};
-  assign first_amount = far_incoming ? far_window[4:0] : near_amount[4:0];
+
+  // The first slice's read flags are worked out from the offset or line
+  // offset and the match length, which are known early, and compared with
+  // the match start only at the end. The rotate amount and the slice end
+  // would otherwise come first in the same path.
+  assign near_first = 5'd0 - issue.offset[4:0];
+  assign near_span = 7'(near_first) + 7'(issue.match_len[5:0]);
+  assign far_span = 7'(issue.line_offset[4:0]) + 7'(issue.match_len[5:0]);
 
   // A short offset steps through the first row at most offset bytes at a time
   always_comb begin
@@ -193,8 +202,26 @@ module fhc_copy
     incoming.match_first_end = {1'b0, match_start[4:0]} + incoming.match_first_take;
     incoming.near_low_row = match_start[14:5] - back_rows;
     incoming.window = far_incoming ? far_window : {1'b0, near_amount};
-    incoming.read_low = (near_incoming || far_incoming) && {1'b0, first_amount} + {1'b0, match_start[4:0]} < 6'd32;
-    incoming.read_high = (near_incoming || far_incoming) && {1'b0, first_amount} + incoming.match_first_end > 6'd32;
+    if (far_incoming) begin
+      incoming.read_low = issue.line_offset[4:0] >= match_start[4:0];
+      if (!incoming.match_first_fits) begin
+        incoming.read_high = issue.line_offset[4:0] != match_start[4:0];
+      end else if (issue.line_offset[4:0] < match_start[4:0]) begin
+        incoming.read_high = far_span != '0;
+      end else begin
+        incoming.read_high = far_span > 7'd32;
+      end
+    end else if (near_incoming) begin
+      incoming.read_low = 6'(near_first) + 6'(match_start[4:0]) < 6'd32;
+      if (!incoming.match_first_fits) begin
+        incoming.read_high = near_first != '0;
+      end else begin
+        incoming.read_high = near_span + 7'(match_start[4:0]) > 7'd32;
+      end
+    end else begin
+      incoming.read_low = 1'b0;
+      incoming.read_high = 1'b0;
+    end
     incoming.preread = far_incoming && incoming.read_low && incoming.read_high && (!far_window[5] || issue.way0 == issue.way1);
   end
 
@@ -285,6 +312,9 @@ module fhc_copy
   logic [5:0] copy_take;
   logic       copy_fits;
   logic [5:0] copy_end;
+  logic       step_capped;
+  logic       copy_end_full;
+  logic       copy_leaves_room;
 
   assign near_copy = head.kind == KIND_NEAR && !head.short_offset;
   assign far_copy = head.kind == KIND_FAR;
@@ -294,7 +324,8 @@ module fhc_copy
   assign region_now = copy_started ? region : head.offset;
   assign step_open = head.short_offset && !step_now[5];
   assign later_room = 6'd32 - {1'b0, fill};
-  assign later_cap = step_open && step_now < later_room ? step_now : later_room;
+  assign step_capped = step_open && step_now < later_room;
+  assign later_cap = step_capped ? step_now : later_room;
 
   always_comb begin
     if (!copy_started) begin
@@ -307,6 +338,23 @@ module fhc_copy
       copy_fits = head.match_len <= {14'b0, later_cap};
       copy_take = copy_fits ? head.match_len[5:0] : later_cap;
       copy_end = copy_start + copy_take;
+    end
+  end
+
+  // Whether the match slice ends the row, and whether it ends the match with
+  // room left in the row, worked out beside the slice end rather than from
+  // it. A later slice fills the row unless the step caps it or the match
+  // ends short of the row's end.
+  always_comb begin
+    if (!copy_started) begin
+      copy_end_full = head.match_first_end == 6'd32;
+      copy_leaves_room = head.match_first_fits && head.match_first_end != 6'd32;
+    end else if (step_capped) begin
+      copy_end_full = 1'b0;
+      copy_leaves_room = head.match_len <= {14'b0, step_now};
+    end else begin
+      copy_end_full = head.match_len >= {14'b0, later_room};
+      copy_leaves_room = head.match_len < {14'b0, later_room};
     end
   end
 
@@ -399,7 +447,7 @@ module fhc_copy
   // The next descriptor's literals join the row only when a match follows
   // them, so that a row can end at a descriptor's end only in the cycle in
   // which that descriptor is the head.
-  assign lit_after_copy = next_valid && !head.last && next_match && second.lit_len != '0 && copy_fits && copy_end != 6'd32 && next_lit_ready;
+  assign lit_after_copy = next_valid && !head.last && next_match && second.lit_len != '0 && copy_leaves_room && next_lit_ready;
 
   always_comb begin
     lit_go = 1'b0;
@@ -438,21 +486,25 @@ module fhc_copy
 
   // Plan: row fill and frame end
   logic [5:0] slice_end;
+  logic       slice_full;
   logic       close;
   logic       complete;
 
   always_comb begin
     if (lit_go && (lit_from_next || !copy_go)) begin
       slice_end = lit_end;
+      slice_full = lit_end == 6'd32;
     end else if (copy_go) begin
       slice_end = copy_end;
+      slice_full = copy_end_full;
     end else begin
       slice_end = {1'b0, fill};
+      slice_full = 1'b0;
     end
   end
 
   assign close = head_done && head.last;
-  assign complete = (lit_go || copy_go || close) && (slice_end == 6'd32 || (close && slice_end != 6'd0));
+  assign complete = (lit_go || copy_go || close) && (slice_full || (close && slice_end != 6'd0));
 
   // A row that ends exactly where a descriptor ends, with no frame end, is
   // held back from the output until the next descriptor shows whether an
@@ -521,6 +573,13 @@ module fhc_copy
   logic [1:0] queue_count_next;
   logic [1:0] push_index;
 
+  // The literal lengths left after this cycle's slice are subtracted before
+  // the plan decides which of them is taken.
+  logic [19:0] head_lit_rest;
+  logic [19:0] second_lit_rest;
+
+  assign head_lit_rest = head.lit_len - {14'b0, lit_take_head};
+  assign second_lit_rest = second.lit_len - {14'b0, second.lit_first_take};
   assign queue_count_next = queue_count - {1'b0, pop} + {1'b0, push};
   assign push_index = queue_count - {1'b0, pop};
 
@@ -529,7 +588,7 @@ module fhc_copy
     second_next = second;
     third_next = third;
     if (lit_go && !lit_from_next) begin
-      head_next.lit_len = head.lit_len - {14'b0, lit_take};
+      head_next.lit_len = head_lit_rest;
     end
     if (copy_go) begin
       head_next.match_len = head.match_len - {14'b0, copy_take};
@@ -538,7 +597,7 @@ module fhc_copy
       head_next = second;
       second_next = third;
       if (lit_from_next) begin
-        head_next.lit_len = second.lit_len - {14'b0, lit_take};
+        head_next.lit_len = second_lit_rest;
       end
     end
     if (push && push_index == 2'd0) begin
@@ -813,10 +872,9 @@ module fhc_copy
   logic [31:0] m_lit_mask;
   logic [31:0] m_copy_mask;
   logic [5:0]  m_lit_amount;
-  logic [5:0]  m_copy_amount;
-  logic        m_copy_ring;
-  logic        m_copy_low_back;
-  logic        m_copy_high_current;
+  logic [4:0]  m_copy_amount;
+  logic [3:0]  m_low_select;
+  logic [3:0]  m_high_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -840,10 +898,15 @@ module fhc_copy
     m_lit_mask <= x_lit_on ? below(x_lit_end) & ~below(x_lit_start) : '0;
     m_copy_mask <= x_copy_on ? below(x_copy_end) & ~below(x_copy_start) : '0;
     m_lit_amount <= x_lit_amount;
-    m_copy_amount <= x_copy_amount;
-    m_copy_ring <= x_copy_ring;
-    m_copy_low_back <= x_copy_low_back;
-    m_copy_high_current <= x_copy_high_current;
+    m_copy_amount <= x_copy_amount[4:0];
+    m_low_select[0] <= x_copy_ring && !x_copy_amount[5];
+    m_low_select[1] <= x_copy_ring && x_copy_amount[5];
+    m_low_select[2] <= !x_copy_ring && !x_copy_low_back;
+    m_low_select[3] <= !x_copy_ring && x_copy_low_back;
+    m_high_select[0] <= x_copy_ring && x_copy_amount[5];
+    m_high_select[1] <= x_copy_ring && !x_copy_amount[5];
+    m_high_select[2] <= !x_copy_ring && !x_copy_high_current;
+    m_high_select[3] <= !x_copy_ring && x_copy_high_current;
   end
 
   // M stage: the row being built and the two rows finished before it.
@@ -859,20 +922,18 @@ module fhc_copy
   logic [255:0] copy_bytes;
   logic [255:0] merged;
 
+  // The copy window's two rows are picked by one-hot selects from flops, one
+  // gate level ahead of the rotator, because the loop through current is one
+  // of the two paths that set the clock.
   always_comb begin
     lit_low = m_lit_amount[5] ? lit_odd : lit_even;
     lit_high = m_lit_amount[5] ? lit_even : lit_odd;
-    if (m_copy_ring) begin
-      copy_low = m_copy_amount[5] ? source_odd : source_even;
-      copy_high = m_copy_amount[5] ? source_even : source_odd;
-    end else begin
-      copy_low = m_copy_low_back ? previous_back : previous;
-      copy_high = m_copy_high_current ? current : previous;
-    end
+    copy_low = (source_even & {256{m_low_select[0]}}) | (source_odd & {256{m_low_select[1]}}) | (previous & {256{m_low_select[2]}}) | (previous_back & {256{m_low_select[3]}});
+    copy_high = (source_even & {256{m_high_select[0]}}) | (source_odd & {256{m_high_select[1]}}) | (previous & {256{m_high_select[2]}}) | (current & {256{m_high_select[3]}});
   end
 
   assign lit_bytes = rotate({lit_high, lit_low}, m_lit_amount[4:0]);
-  assign copy_bytes = rotate({copy_high, copy_low}, m_copy_amount[4:0]);
+  assign copy_bytes = rotate({copy_high, copy_low}, m_copy_amount);
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin

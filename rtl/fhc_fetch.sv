@@ -201,6 +201,8 @@ module fhc_fetch
   logic [ENTRIES-1:0]      free_vector;
   logic [ENTRIES-1:0]      hold_vector;
   logic [ENTRIES-1:0]      lost_vector;
+  logic [ENTRIES-1:0]      flight_vector;
+  logic [ENTRIES-1:0]      youngest_released;
   logic [ENTRIES-1:0]      match_vector;
   logic [ENTRIES-1:0]      update_select;
   logic [ENTRIES-1:0]      release_select;
@@ -212,7 +214,32 @@ module fhc_fetch
   logic [ENTRIES-1:0]      pick_mask;
   logic [ENTRIES-1:0]      wait_vector;
   logic [1:0]              match_way;
+
+  // one-hot read selects and the table fields by bit, so that each read is
+  // an AND-OR tree behind one shared decoder
+  logic [ENTRIES-1:0]      way_plane [2];
+  logic [ENTRIES-1:0]      set_plane [5];
+  logic [ENTRIES-1:0]      tag_plane [21];
+  logic [ENTRIES-1:0]      head0_select;
+  logic [ENTRIES-1:0]      head1_select;
+  logic [ENTRIES-1:0]      release0_select;
+  logic [ENTRIES-1:0]      release1_select;
+  logic [ENTRIES-1:0]      candidate_select;
+  logic [ENTRIES-1:0]      line_read_select;
+  logic [ENTRIES-1:0]      fresh_select;
+  logic [ENTRIES-1:0]      start_select;
+  logic                    head_lost0;
+  logic                    head_lost1;
+  logic                    candidate_lost_now;
   logic [1:0]              freed_number;
+  logic                    release_frees0;
+  logic                    release_frees1;
+  logic                    table_allocate;
+  logic                    free_at_least1;
+  logic                    free_at_least2;
+  logic                    free_at_least3;
+  logic                    free_at_least4;
+  logic                    table_room_next;
 
   // port registers
   logic [31:6]             commit_q;
@@ -226,6 +253,7 @@ module fhc_fetch
 
   // fetch queue and read candidate
   logic [6:0]              queue_q [QUEUE_DEPTH];
+  logic [6:0]              queue_first_q;
   logic [4:0]              queue_write_q;
   logic [4:0]              queue_read_q;
   logic [5:0]              queue_count_q;
@@ -319,33 +347,53 @@ module fhc_fetch
   // entry vectors
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < 2; b++) begin
+        way_plane[b][e] = way_q[e][b];
+      end
+      for (int b = 0; b < 5; b++) begin
+        set_plane[b][e] = set_q[e][b];
+      end
+      for (int b = 0; b < 21; b++) begin
+        tag_plane[b][e] = tag_q[e][b];
+      end
       free_vector[e] = state_q[e] == ENTRY_FREE;
       hold_vector[e] = state_q[e] == ENTRY_HOLD;
       lost_vector[e] = state_q[e] == ENTRY_LOST;
+      flight_vector[e] = state_q[e] == ENTRY_FLIGHT;
+      youngest_released[e] = youngest_q[e] == release_number_q;
     end
   end
+
+  assign release0_select = decode(release_pieces.entry0);
+  assign release1_select = decode(release_pieces.entry1);
+  assign candidate_select = decode(candidate_entry_q);
 
   always_comb begin
     update_select = update_valid ? decode(update_entry) : '0;
     release_select = '0;
     if (release_valid) begin
-      release_select = decode(release_pieces.entry0);
+      release_select = release0_select;
       if (release_pieces.two_lines) begin
-        release_select = release_select | decode(release_pieces.entry1);
+        release_select = release_select | release1_select;
       end
     end
-    send_select = candidate_send ? decode(candidate_entry_q) : '0;
+    send_select = candidate_send ? candidate_select : '0;
     fill_select = choose_phase_q ? decode(choose_entry_q) : '0;
     done_select = fill_done ? decode(done_entry) : '0;
     for (int e = 0; e < ENTRIES; e++) begin
       match_vector[e] = !free_vector[e] && {tag_q[e], set_q[e]} == search_line;
-      freed[e] = release_select[e] && !update_select[e] && youngest_q[e] == release_number_q;
+      freed[e] = release_select[e] && !update_select[e] && youngest_released[e];
     end
   end
 
-  // at most two entries are freed in a cycle, one for each line of the release
-  assign freed_number = 2'(release_valid && freed[release_pieces.entry0]) + 2'(release_valid && release_pieces.two_lines && freed[release_pieces.entry1]);
-  assign free_count_next = free_count_q + 8'(freed_number) - 8'(update_valid && update_allocate);
+  // At most two entries are freed in a cycle, one for each line of the
+  // release. S3's entry arrives late, so it is compared with the released
+  // entries rather than taken through the freed vector.
+  assign release_frees0 = release_valid && (youngest_released & release0_select) != '0 && !(update_valid && update_entry == release_pieces.entry0);
+  assign release_frees1 = release_valid && release_pieces.two_lines && (youngest_released & release1_select) != '0 && !(update_valid && update_entry == release_pieces.entry1);
+  assign freed_number = 2'(release_frees0) + 2'(release_frees1);
+  assign table_allocate = update_valid && update_allocate;
+  assign free_count_next = free_count_q + 8'(freed_number) - 8'(table_allocate);
 
   // search in S2, registered for S3
   always_comb begin
@@ -434,22 +482,51 @@ module fhc_fetch
     end
   end
 
+  // room for three lookups, decided from thresholds of the registered count
+  assign free_at_least1 = free_count_q >= 8'd1;
+  assign free_at_least2 = free_count_q >= 8'd2;
+  assign free_at_least3 = free_count_q >= 8'd3;
+  assign free_at_least4 = free_count_q >= 8'd4;
+
+  always_comb begin
+    case ({table_allocate, freed_number})
+      3'b000: table_room_next = free_at_least3;
+      3'b001: table_room_next = free_at_least2;
+      3'b010: table_room_next = free_at_least1;
+      3'b100: table_room_next = free_at_least4;
+      3'b101: table_room_next = free_at_least3;
+      3'b110: table_room_next = free_at_least2;
+      default: table_room_next = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_room <= 1'b0;
     end else begin
-      table_room <= free_count_next >= 8'd3;
+      table_room <= table_room_next;
     end
   end
 
   assign table_idle = free_count_q == 8'(ENTRIES) && occupied == '0;
 
   // ROB head lines
-  assign head_hold0 = hold_vector[head_entry0];
-  assign head_hold1 = hold_vector[head_entry1];
-  assign head_way0 = way_q[head_entry0];
-  assign head_way1 = way_q[head_entry1];
-  assign head_set0 = set_q[head_entry0];
+  assign head0_select = decode(head_entry0);
+  assign head1_select = decode(head_entry1);
+  assign head_hold0 = (hold_vector & head0_select) != '0;
+  assign head_hold1 = (hold_vector & head1_select) != '0;
+  assign head_lost0 = (lost_vector & head0_select) != '0;
+  assign head_lost1 = (lost_vector & head1_select) != '0;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      head_way0[b] = (way_plane[b] & head0_select) != '0;
+      head_way1[b] = (way_plane[b] & head1_select) != '0;
+    end
+    for (int b = 0; b < 5; b++) begin
+      head_set0[b] = (set_plane[b] & head0_select) != '0;
+    end
+  end
 
   // fetch queue
   assign queue_push = update_valid && update_allocate && !update_hold;
@@ -459,6 +536,16 @@ module fhc_fetch
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_q[queue_write_q] <= update_entry;
+    end
+  end
+
+  // The oldest entry is kept in a register of its own, so that the read
+  // candidate does not wait for the queue's read multiplexer.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_first_q <= queue_count_q == 6'd1 ? update_entry : queue_q[queue_read_q + 5'd1];
+    end else if (queue_count_q == '0) begin
+      queue_first_q <= update_entry;
     end
   end
 
@@ -483,8 +570,8 @@ module fhc_fetch
       lost_want_q <= 1'b0;
       lost_entry_q <= '0;
     end else begin
-      lost_want_q <= head_far && (lost_vector[head_entry0] || (head_two_lines && lost_vector[head_entry1]));
-      lost_entry_q <= lost_vector[head_entry0] ? head_entry0 : head_entry1;
+      lost_want_q <= head_far && (head_lost0 || (head_two_lines && head_lost1));
+      lost_entry_q <= head_lost0 ? head_entry0 : head_entry1;
     end
   end
 
@@ -507,7 +594,7 @@ module fhc_fetch
     if (lost_want_q) begin
       want_entry = lost_entry_q;
     end else if (queue_count_q != '0) begin
-      want_entry = queue_q[queue_read_q];
+      want_entry = queue_first_q;
     end else begin
       want_entry = background_entry_q;
     end
@@ -518,11 +605,21 @@ module fhc_fetch
   // of the commit position cannot change the outcome and are not registered.
   assign line_distance = commit_q - candidate_line_q;
   assign committed = !line_distance[25] && line_distance != '0;
-  assign candidate_send = candidate_valid_q && (candidate_lost_q ? lost_vector[candidate_entry_q] : committed) && (!arvalid_q || m_axi_arready);
+  assign candidate_lost_now = (lost_vector & candidate_select) != '0;
+  assign candidate_send = candidate_valid_q && (candidate_lost_q ? candidate_lost_now : committed) && (!arvalid_q || m_axi_arready);
   assign candidate_load = !start_read && !candidate_send && want_valid && !(candidate_valid_q && candidate_entry_q == want_entry && candidate_lost_q == want_lost);
 
   assign line_read_index = start_read ? slot_id_q[start_slot] : want_entry;
-  assign line_read = {tag_q[line_read_index], set_q[line_read_index]};
+  assign line_read_select = decode(line_read_index);
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      line_read[b] = (set_plane[b] & line_read_select) != '0;
+    end
+    for (int b = 0; b < 21; b++) begin
+      line_read[5 + b] = (tag_plane[b] & line_read_select) != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -535,7 +632,7 @@ module fhc_fetch
       candidate_entry_q <= want_entry;
       candidate_line_q <= line_read;
       candidate_lost_q <= want_lost;
-    end else if (candidate_send || (candidate_valid_q && candidate_lost_q && !lost_vector[candidate_entry_q])) begin
+    end else if (candidate_send || (candidate_valid_q && candidate_lost_q && !candidate_lost_now)) begin
       candidate_valid_q <= 1'b0;
     end
   end
@@ -663,7 +760,7 @@ module fhc_fetch
         choose_slot_q <= start_slot;
         choose_entry_q <= slot_id_q[start_slot];
         choose_line_q <= line_read;
-        choose_flight_q <= state_q[slot_id_q[start_slot]] == ENTRY_FLIGHT && !slot_stray_q[start_slot];
+        choose_flight_q <= (flight_vector & start_select) != '0 && !slot_stray_q[start_slot];
       end
     end
   end
@@ -671,10 +768,14 @@ module fhc_fetch
   // The slot's set is looked up in the cycle after the response is taken,
   // so that the search of the set's pinned ways can start from a flop.
   assign fresh_slot = fresh_slots[1];
+  assign fresh_select = decode(slot_id_q[fresh_slot]);
+  assign start_select = decode(slot_id_q[start_slot]);
 
   always_ff @(posedge clk) begin
-    if (fresh_slots != '0) begin
-      slot_set_q[fresh_slot] <= set_q[slot_id_q[fresh_slot]];
+    for (int b = 0; b < 5; b++) begin
+      if (fresh_slots != '0) begin
+        slot_set_q[fresh_slot][b] <= (set_plane[b] & fresh_select) != '0;
+      end
     end
   end
 
@@ -682,7 +783,7 @@ module fhc_fetch
   // FLIGHT when its AR is loaded, so a response whose ID is still waiting in
   // the AR register, at the edge that takes it or in the next cycle, is
   // stray even though the entry shows FLIGHT.
-  assign fresh_outstanding = state_q[slot_id_q[fresh_slot]] == ENTRY_FLIGHT && !(arvalid_q && arid_q == slot_id_q[fresh_slot]);
+  assign fresh_outstanding = (flight_vector & fresh_select) != '0 && !(arvalid_q && arid_q == slot_id_q[fresh_slot]);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -889,6 +990,7 @@ module fhc_fetch
       assert (!(release_valid && release_pieces.two_lines) || release_pieces.entry0 != release_pieces.entry1);
       assert (!candidate_send || (candidate_lost_q ? lost_vector[candidate_entry_q] : wait_vector[candidate_entry_q]));
       assert (!queue_push || queue_count_q != 6'(QUEUE_DEPTH));
+      assert (queue_count_q == '0 || queue_first_q == queue_q[queue_read_q]);
       assert (!fill_done || done_count_q != '0);
       assert (!(choose_write && arvalid_q && arid_q == choose_entry_q));
       assert ((victim_select & (victim_select - 1'b1)) == '0);

@@ -79,6 +79,7 @@ module fhc_lit_stage (
   // ring pointers, with one wrap bit
   logic [7:0] write_count;
   logic [7:0] read_count;
+  logic [7:0] read_count_plus;
   logic [7:0] reserved;
   logic       ring_write;
   logic       short_row;
@@ -89,6 +90,10 @@ module fhc_lit_stage (
   assign available = write_count != read_count;
   assign holding = in_valid || available;
 
+  // The copy unit's read comes late in the cycle, so the incremented count
+  // is ready before it and the read only selects it.
+  assign read_count_plus = read_count + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_count <= '0;
@@ -96,7 +101,9 @@ module fhc_lit_stage (
       lit_tready <= 1'b0;
     end else begin
       write_count <= write_count + {7'b0, ring_write};
-      read_count <= read_count + {7'b0, read};
+      if (read) begin
+        read_count <= read_count_plus;
+      end
       if (accept && !read) begin
         lit_tready <= reserved < 8'(ROWS - 1);
       end else if (read && !accept) begin

@@ -172,13 +172,19 @@ module fhc_near_hist (
   logic         out_load;
   logic         send_pending;
   logic         send_bypass;
+  logic         bypass_ready;
+  logic         out_take;
+  logic [255:0] out_next_data;
+  logic [5:0]   out_next_count;
+  logic         out_next_last;
   logic [5:0]   send_count;
   logic         send_last;
   logic [5:0]   out_count;
 
   assign out_load = !out_tvalid || out_tready;
   assign send_pending = send_hit != '0;
-  assign send_bypass = out_load && send_wait == '0 && row_valid && !row_hold;
+  assign bypass_ready = send_wait == '0 && row_valid && !row_hold;
+  assign send_bypass = out_load && bypass_ready;
 
   always_comb begin
     send_count = '0;
@@ -201,15 +207,27 @@ module fhc_near_hist (
     end
   end
 
+  // The next beat is chosen before out_tready is known, which then only
+  // enables the load, so that the port's late input does not steer 256
+  // data multiplexers.
+  assign out_take = out_load && (send_pending || bypass_ready);
+  assign out_next_data = send_pending ? send_data : row_data;
+  assign out_next_count = send_pending ? send_count : row_count;
+  assign out_next_last = send_pending ? send_last : row_last;
+
   always_ff @(posedge clk) begin
-    if (out_load && send_pending) begin
-      out_tdata <= send_data;
-      out_count <= send_count;
-      out_tlast <= send_last;
-    end else if (send_bypass) begin
-      out_tdata <= row_data;
-      out_count <= row_count;
-      out_tlast <= row_last;
+    if (out_take) begin
+      out_tdata <= out_next_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count <= '0;
+      out_tlast <= 1'b0;
+    end else if (out_take) begin
+      out_count <= out_next_count;
+      out_tlast <= out_next_last;
     end
   end
 

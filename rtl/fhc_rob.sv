@@ -96,9 +96,8 @@ module fhc_rob
   logic                  head_valid_q;
   cmd_t                  head_q;
   logic                  head_literal_done_q;
-  logic                  head_fresh_q;
-  logic                  head_hold0_q;
-  logic                  head_hold1_q;
+  logic                  issue_head_q;
+  logic                  literal_wait_q;
   logic [1:0]            head_way0_q;
   logic [1:0]            head_way1_q;
   logic [4:0]            head_set0_q;
@@ -106,8 +105,9 @@ module fhc_rob
   logic                  ring_out_valid_q;
   logic                  rob_empty;
 
-  logic                  head_lines_ready;
-  logic                  literal_pending;
+  logic                  head_load;
+  kind_t                 load_kind;
+  logic                  head_ready_next;
   cmd_t                  head_cmd;
   cmd_t                  literal_cmd;
   logic                  bypass;
@@ -123,20 +123,38 @@ module fhc_rob
   // so a registered hold is still true when it is used, but a head loaded in
   // the last cycle waits one cycle for its own lookup.
   always_ff @(posedge clk) begin
-    head_hold0_q <= head_hold0;
-    head_hold1_q <= head_hold1;
     head_way0_q <= head_way0;
     head_way1_q <= head_way1;
     head_set0_q <= head_set0;
   end
 
-  // head readiness and issue choice
+  // Head readiness for the next cycle, registered together with the issue
+  // choice, so that the issue multiplexer is steered from flops.
+  assign head_load = ring_pop || store_to_head;
+  assign load_kind = ring_pop ? ring_out_q.kind : write_cmd.kind;
+
+  always_comb begin
+    if (head_load) begin
+      head_ready_next = load_kind != KIND_FAR;
+    end else begin
+      head_ready_next = head_q.kind != KIND_FAR || (head_hold0 && (head_hold1 || !head_q.two_lines));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_head_q <= 1'b0;
+      literal_wait_q <= 1'b0;
+    end else begin
+      issue_head_q <= (head_load || (head_valid_q && !head_pop)) && head_ready_next;
+      literal_wait_q <= !head_load && head_valid_q && !head_pop && !literal_taken && !head_literal_done_q && head_q.lit_len != '0;
+    end
+  end
+
+  // issue choice
   assign rob_empty = !head_valid_q && ring_count_q == '0;
 
   always_comb begin
-    head_lines_ready = head_q.kind != KIND_FAR || (!head_fresh_q && head_hold0_q && (head_hold1_q || !head_q.two_lines));
-    literal_pending = !head_literal_done_q && head_q.lit_len != '0;
-
     head_cmd = head_q;
     head_cmd.set0 = head_set0_q;
     head_cmd.way0 = head_way0_q;
@@ -151,17 +169,20 @@ module fhc_rob
 
     bypass = rob_empty && write_valid && write_lines_ready;
 
-    if (head_valid_q) begin
-      issue_valid = head_lines_ready || (literal_pending && !head_fresh_q);
-      issue = head_lines_ready ? head_cmd : literal_cmd;
+    if (issue_head_q) begin
+      issue_valid = 1'b1;
+      issue = head_cmd;
+    end else if (head_valid_q) begin
+      issue_valid = literal_wait_q;
+      issue = literal_cmd;
     end else begin
       issue_valid = bypass;
       issue = write_cmd;
     end
   end
 
-  assign head_pop = head_valid_q && head_lines_ready && issue_ready;
-  assign literal_taken = head_valid_q && !head_lines_ready && literal_pending && !head_fresh_q && issue_ready;
+  assign head_pop = issue_head_q && issue_ready;
+  assign literal_taken = !issue_head_q && literal_wait_q && issue_ready;
   assign store = write_valid && !(bypass && issue_ready);
   assign store_to_head = store && (!head_valid_q || head_pop) && ring_count_q == '0;
   assign ring_push = store && !store_to_head;
@@ -200,9 +221,7 @@ module fhc_rob
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       head_literal_done_q <= 1'b0;
-      head_fresh_q <= 1'b0;
     end else begin
-      head_fresh_q <= ring_pop || store_to_head;
       if (ring_pop || store_to_head) begin
         head_valid_q <= 1'b1;
         head_literal_done_q <= 1'b0;

@@ -32,6 +32,7 @@ module fhc_tags (
 
   logic [127:0] valid_q;
   logic [3:0]  compare_valid_bits_q;
+  logic [3:0]  fill_valid_bits_q;
 
   logic [4:0]  address;
   logic        enable_low;
@@ -97,20 +98,36 @@ module fhc_tags (
     .read_data (read_high)
   );
 
-  // valid bits, four a set
+  // Valid bits, four a set. The fill's way is chosen late in the cycle, so
+  // the set and the way are decoded apart.
+  logic [31:0] write_set_select;
+  logic [3:0]  write_way_select;
+
+  assign write_set_select = 32'd1 << fill_write_set;
+  assign write_way_select = fill_write ? 4'd1 << fill_write_way : 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid_q <= '0;
     end else begin
       for (int slot = 0; slot < 128; slot++) begin
-        if (fill_write && {fill_write_set, fill_write_way} == 7'(slot)) begin
+        if (write_set_select[slot / 4] && write_way_select[slot % 4]) begin
           valid_q[slot] <= 1'b1;
         end
       end
     end
   end
 
-  assign fill_set_valid = valid_q[4*fill_write_set +: 4];
+  // The set's valid bits are read with its tag word. Only the fill itself
+  // writes them, in the next cycle, so they are still current when it
+  // chooses its way.
+  always_ff @(posedge clk) begin
+    if (fill_read) begin
+      fill_valid_bits_q <= valid_q[4*fill_read_set +: 4];
+    end
+  end
+
+  assign fill_set_valid = fill_valid_bits_q;
 
   always_ff @(posedge clk) begin
     compare_valid_bits_q <= valid_q[4*lookup_set +: 4];
