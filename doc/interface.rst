@@ -52,7 +52,12 @@ held low for at least two core cycles with ``cfg_clken`` pulsing, so that
   low. The AXI4-Lite port keeps working during a core reset; counters read
   as 0 and a ``CONTROL`` write is ignored while ``rst_n`` is low.
 * ``cfg_rst_n`` resets the register file alone. Registers return to their
-  reset values and an access in progress is dropped without a response. The
+  reset values and an access in progress is dropped without a response.
+  The AXI4-Lite master that faces the block (the interconnect's port) must
+  be reset by ``cfg_rst_n`` as well. It ends every access that the reset
+  interrupts with an error response toward its own master and sends no part
+  of it after the reset, so write data is never paired with an address that
+  the block accepted before the reset, and no response is awaited for it. The
   core is not disturbed: it keeps its working copy of the configuration,
   its counters and its error flags, and a flush that was already started
   completes. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
@@ -108,10 +113,20 @@ match length repeats the last ``O`` bytes (an offset of 1 repeats one byte).
 * ``O`` from 16385 up to the window size is a *far* copy, read through the
   line cache from DRAM.
 * ``O`` = 0 with ``M`` > 0 sets ``ERR_OFFSET``, and the match bytes are zeros.
-* ``O`` larger than the window size sets ``ERR_OFFSET``. The match bytes are
-  read from DRAM at the address that the rule above gives (the position
-  modulo ``W``); their content is not specified.
+* ``O`` larger than the window size sets ``ERR_OFFSET``, and the match
+  bytes are zeros, as with ``O`` = 0. No line is read for it, so a corrupt
+  offset never waits for ``wr_commit_pos``.
+* A match with ``O`` within the window whose source lies before the first
+  position after ``rst_n`` or the last restart copies bytes whose content
+  is not specified. No error is raised, since the block keeps no record of
+  where the history starts.
 * With ``M`` = 0 the offset is ignored and no error is raised.
+
+A far match may read bytes that the block has not yet sent when the sequence
+arrives, such as the literals of its own sequence (``L`` = 20,000 and ``O`` =
+17,000) or its own first bytes (``M`` larger than ``O``). The block sends
+those bytes first and reads them back once ``wr_commit_pos`` has passed
+them, so such a sequence completes without help from software.
 
 ``seq_last`` ends the frame after this sequence's bytes. The beat that carries
 the frame's last byte has ``out_tlast`` set, and the next frame begins at the
@@ -262,7 +277,10 @@ Configuration and flush
 The core works from its own copy of ``HIST_BASE`` and ``WINDOW_LOG2``, loaded
 from the registers at ``rst_n`` and at each flush. A register write alone
 changes nothing that the core does. Software changes the history base or the
-window size by writing the registers and then ``FLUSH``.
+window size by writing the registers and then ``FLUSH``. Every sequence
+accepted before the flush request finishes with the configuration that was
+loaded before it, even when the registers were written, half written (one
+word of ``HIST_BASE``) or reset by ``cfg_rst_n`` while it was in the block.
 
 A flush (``FLUSH`` or ``RESTART``) lets every sequence already accepted finish,
 waits for all line reads to return, empties the line cache, and then loads

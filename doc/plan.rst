@@ -52,6 +52,16 @@ registers and the counters cross back. Both are synchronous paths of one core
 period. A ``CONTROL`` write is a pulse of one ``cfg_clk`` cycle (two core
 cycles); the core takes it on its rising edge.
 
+Each event is registered in ``fhc_regs`` before it is counted, because some
+events arrive late in the cycle from the far side of the block. A counter
+adds in four 8-bit parts, and a part takes the carry when the registered
+event is set and a flag shows that every part below it is all ones, so no
+carry runs through more than eight bits. A read returns the counter plus its
+registered event, which is the same count, at the same edge, as a counter
+without the register. ``rst_n`` and ``CLEAR_COUNTERS`` only set a flag, and
+in the next cycle the counters and their registered events count as zero,
+so the reset reaches one flop there instead of a tree over 180 of them.
+
 Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
 reset. ``rst_n`` and ``cfg_rst_n`` enter without a register: a register would
 let two transfers through after the reset edge (two sequences, two literal
@@ -84,6 +94,19 @@ The scan turns each sequence into descriptors:
 A piece pins at most two lines, so no single copy can hold more of the cache
 than two lines, and ``ROB_DEPTH`` counts descriptors. In both sized
 workloads one sequence is one descriptor.
+
+A far match may read bytes that are still in the block when its sequence
+arrives. With an empty window, ``L`` = 20,000 and ``O`` = 17,000, the
+match starts at 20,000 and reads bytes 3,000 to 3,047 of its own literal
+run, so its lines wait until ``wr_commit_pos`` reaches 3,072. With ``M``
+larger than ``O`` a later piece reads the output of an earlier piece. Neither
+can stop the block. The lines of a piece end at most 127 bytes after its
+source, which is more than 16 KiB before the piece, so every byte that a
+piece waits for belongs to an older descriptor or to its own literal run.
+The ROB issues a head's literal run on its own while the head waits for its
+lines, and older descriptors issue ahead of it, so those bytes leave and are
+committed without the piece. A row held back at the end of a descriptor
+holds only the 32 bytes before the next one, far from any far source.
 
 Line table and line states
 --------------------------
@@ -315,9 +338,13 @@ so it can cross a multiple of 2\ :sup:`31` only from the last 2 MiB below
 one; in that range the crossing is checked in a registered cycle before the
 first step, which keeps the 32-bit add off the step decision elsewhere.
 
-An offset above the window costs one cycle in S1, which replaces it by W +
-(O mod W). That reads the same DRAM address but lies inside the committed
-history, so the read cannot wait for ``wr_commit_pos`` for ever.
+An offset above the window costs one cycle in S1, in which the 32-bit
+compare with W is registered. The sequence then becomes a zero match, like
+one with offset 0, and sets ``ERR_OFFSET``. An earlier version read the line
+at W + (O mod W), the same DRAM address, but that read could wait for
+``wr_commit_pos`` behind a backlog of a window's size, and it could put two
+reads of one DRAM address under two line numbers in flight at once, which
+the line table cannot see.
 
 A drain starts on a flush or restart request, or at a sequence whose end
 position (position + L + M) has a bit 31 that differs from the one recorded

@@ -62,6 +62,8 @@ module fhc_regs (
   localparam logic [5:0] ADDRESS_FETCHES      = 6'h0b;
   localparam logic [5:0] ADDRESS_COMMIT_WAITS = 6'h0c;
 
+  localparam int COUNTERS = 5;
+
   localparam logic [4:0] WINDOW_MIN   = 5'd15;
   localparam logic [4:0] WINDOW_MAX   = 5'd30;
   localparam logic [4:0] WINDOW_RESET = 5'd22;
@@ -99,11 +101,15 @@ module fhc_regs (
   logic         clear_counters_seen_q;
   logic [2:0]   clear_errors_seen_q;
   logic [2:0]   errors_q;
-  logic [31:0]  sequences_q;
-  logic [31:0]  out_beats_q;
-  logic [31:0]  lookups_q;
-  logic [31:0]  fetches_q;
-  logic [31:0]  commit_waits_q;
+
+  // event counters: SEQUENCES, OUT_BEATS, LOOKUPS, FETCHES, COMMIT_WAITS
+  logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0] counter_pending_q;
+  logic                counters_cleared_q;
+  logic [31:0]         counter_q [COUNTERS];
+  logic [2:0]          counter_full_q [COUNTERS];
+  logic [31:0]         counter_next [COUNTERS];
+  logic [2:0]          counter_full_next [COUNTERS];
 
   // write handshakes
   logic        address_take;
@@ -236,11 +242,11 @@ module fhc_regs (
       ADDRESS_WINDOW: read_value = {27'd0, window_q};
       ADDRESS_START: read_value = {start_q, 5'd0};
       ADDRESS_POSITION: read_value = position;
-      ADDRESS_SEQUENCES: read_value = sequences_q;
-      ADDRESS_OUT_BEATS: read_value = out_beats_q;
-      ADDRESS_LOOKUPS: read_value = lookups_q;
-      ADDRESS_FETCHES: read_value = fetches_q;
-      ADDRESS_COMMIT_WAITS: read_value = commit_waits_q;
+      ADDRESS_SEQUENCES: read_value = counter_next[0];
+      ADDRESS_OUT_BEATS: read_value = counter_next[1];
+      ADDRESS_LOOKUPS: read_value = counter_next[2];
+      ADDRESS_FETCHES: read_value = counter_next[3];
+      ADDRESS_COMMIT_WAITS: read_value = counter_next[4];
       default: read_value = 32'd0;
     endcase
   end
@@ -303,20 +309,39 @@ module fhc_regs (
     end
   end
 
-  // event counters, a clear wins over an event
+  // An event is registered before it is counted, since some come late from
+  // across the block, and a read adds the registered event back. Each byte
+  // takes the carry from flags that hold whether the bytes below it are all
+  // ones, so no carry runs through more than eight bits. A reset or clear
+  // only sets a flag, which makes the counters and the registered events
+  // count as zero in the next cycle, so that rst_n reaches one flop here
+  // instead of a tree over all of them.
+  assign counter_event = {event_commit_wait, event_fetch, event_lookup, event_beat, event_sequence};
+
+  always_comb begin
+    logic carry;
+    for (int c = 0; c < COUNTERS; c++) begin
+      carry = counter_pending_q[c] & !counters_cleared_q;
+      counter_full_next[c] = counters_cleared_q ? 3'b000 : counter_full_q[c];
+      for (int k = 0; k < 4; k++) begin
+        counter_next[c][8*k +: 8] = counters_cleared_q ? 8'd0 : counter_q[c][8*k +: 8] + {7'd0, carry};
+        if (k < 3) begin
+          if (carry) begin
+            counter_full_next[c][k] = counter_q[c][8*k +: 8] == 8'hfe;
+          end
+          carry = carry & counter_full_q[c][k];
+        end
+      end
+    end
+  end
+
+  // a clear wins over an event
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
-      sequences_q <= '0;
-      out_beats_q <= '0;
-      lookups_q <= '0;
-      fetches_q <= '0;
-      commit_waits_q <= '0;
-    end else begin
-      sequences_q <= sequences_q + {31'd0, event_sequence};
-      out_beats_q <= out_beats_q + {31'd0, event_beat};
-      lookups_q <= lookups_q + {31'd0, event_lookup};
-      fetches_q <= fetches_q + {31'd0, event_fetch};
-      commit_waits_q <= commit_waits_q + {31'd0, event_commit_wait};
+    counters_cleared_q <= !rst_n || clear_counters;
+    counter_pending_q <= counter_event;
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_q[c] <= counter_next[c];
+      counter_full_q[c] <= counter_full_next[c];
     end
   end
 

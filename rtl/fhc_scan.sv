@@ -111,11 +111,9 @@ module fhc_scan
   logic [25:0] line_q;
   logic [5:0]  line_offset_q;
   logic [19:0] remaining_q;
-  logic        window_fix_q;
-  logic [31:0] window_offset_q;
+  logic        offset_invalid_q;
 
   logic [31:0] window_size;
-  logic [31:0] offset;
   logic [31:0] source;
   logic [31:0] end_position;
   logic        round_pending_q;
@@ -206,12 +204,11 @@ module fhc_scan
   // a frame's last sequence the position is rounded up to a row in the next
   // cycle, in which S1 starts no new sequence.
   assign window_size = 32'd1 << window_log2;
-  assign offset = window_fix_q ? window_offset_q : head.offset;
-  assign source = position_q + 32'(head.lit_len) - offset;
+  assign source = position_q + 32'(head.lit_len) - head.offset;
   assign end_position = position_q + 32'(head.lit_len) + 32'(head.match_len);
 
   assign no_match = head.match_len == '0;
-  assign zero_offset = head.offset == '0;
+  assign zero_offset = head.offset == '0 || offset_invalid_q;
   assign near = head.offset <= 32'(NEAR_LIMIT);
   assign far = !no_match && !zero_offset && !near;
 
@@ -222,11 +219,10 @@ module fhc_scan
   assign crossing = check_done_q && crossing_q;
   assign crossing_wait = crossing_possible && !started_q && !(check_done_q && !crossing_q);
 
-  // An offset beyond the window reads the DRAM address that the position
-  // modulo the window gives. We move it into the window's second copy, from
-  // W to 2W - 1 back, so that the line is committed and the read cannot wait
-  // for ever. It costs one cycle.
-  assign above_window = head_valid && far && !started_q && !window_fix_q && head.offset > window_size;
+  // An offset beyond the window is a corrupt input. Its match becomes zeros
+  // like one with offset 0, so it reads no line and waits for no commit. The
+  // 32-bit compare gets a cycle of its own, which the sequence spends in S1.
+  assign above_window = head_valid && far && !started_q && !offset_invalid_q && head.offset > window_size;
 
   // S1: line, piece and descriptor fields of the next step
   always_comb begin
@@ -293,7 +289,7 @@ module fhc_scan
       started_q <= 1'b0;
       second_line_q <= 1'b0;
       later_piece_q <= 1'b0;
-      window_fix_q <= 1'b0;
+      offset_invalid_q <= 1'b0;
       check_done_q <= 1'b0;
       crossing_q <= 1'b0;
       round_pending_q <= 1'b0;
@@ -318,9 +314,9 @@ module fhc_scan
       end
 
       if (above_window) begin
-        window_fix_q <= 1'b1;
+        offset_invalid_q <= 1'b1;
       end else if (pop) begin
-        window_fix_q <= 1'b0;
+        offset_invalid_q <= 1'b0;
       end
 
       if (pop) begin
@@ -336,9 +332,6 @@ module fhc_scan
   end
 
   always_ff @(posedge clk) begin
-    if (above_window) begin
-      window_offset_q <= window_size | (head.offset & (window_size - 32'd1));
-    end
     if (emit && !pop) begin
       line_offset_q <= step_line_offset;
       if (two_lines && !line1) begin
@@ -495,7 +488,7 @@ module fhc_scan
       quiet_q <= quiet;
       flush_pending_q <= flush_pending_next;
       restart_pending_q <= (restart_pending_q && !flush_clear) || restart_request;
-      offset_error_q <= above_window || (emit && !started_q && !no_match && zero_offset);
+      offset_error_q <= emit && !started_q && !no_match && zero_offset;
     end
   end
 

@@ -14,7 +14,7 @@ place-1   272bec2 (ROB_DEPTH 96)   placement, repair stopped       -1626     -41
 place-2   d6a11cc (ROB_DEPTH 64)   detailed placement              -374      -949       not run  not run   n/a    101,182      28,492
 place-3   d6a11cc (ROB_DEPTH 64)   detailed placement              -115      -205       not run  not run   n/a    106,258      28,492
 place-4   b78d2e6 (ROB_DEPTH 64)   detailed placement, SLVT swap   -52.8     -3.6       not run  not run   n/a    106,508      28,732
-place-5   (this commit)            detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
+place-5   0083182 (ROB_DEPTH 64)   detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
