@@ -15,6 +15,7 @@ place-2   d6a11cc (ROB_DEPTH 64)   detailed placement              -374      -94
 place-3   d6a11cc (ROB_DEPTH 64)   detailed placement              -115      -205       not run  not run   n/a    106,258      28,492
 place-4   b78d2e6 (ROB_DEPTH 64)   detailed placement, SLVT swap   -52.8     -3.6       not run  not run   n/a    106,508      28,732
 place-5   0083182 (ROB_DEPTH 64)   detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
+place-6   473fb70 (ROB_DEPTH 64)   detailed placement              -0.09     -0.0001    not run  not run   n/a    102,125      28,348
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -28,3 +29,4 @@ The records:
 * ``place-3.rst``: synthesis and placement changes that took it to -115 ps.
 * ``place-4.rst``: SLVT swap on failing paths, -52.8 ps.
 * ``place-5.rst``: logic depth removed in the RTL, -7.6 ps.
+* ``place-6.rst``: counters with registered carries, -0.09 ps.
