@@ -132,3 +132,84 @@ or the flow run that covers the finding.
      - Counters count in the core domain and are read from ``cfg_clk``.
      - Bench ``test=registers`` and ``test=workload`` (every counter
        compared with the model after traffic).
+
+Later review of the plan
+------------------------
+
+A second review of the plan against the requirements worked six more cases
+through it. Four were already handled by the design and needed only a
+sentence in the specification and a directed test. One was settled in the
+specification, and one led to an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - From an empty window, 20,000 literals and then a 48-byte match at
+       offset 17,000. The match reads bytes 3,000 to 3,047 of its own
+       literal run, which shares a descriptor with the match, so the scan
+       would wait for a commit that never comes.
+     - High
+     - Already handled (see R2). The fetch waits for the commit, not the
+       scan, and the ROB issues a head's literal run while its lines wait.
+       The plan now says why every byte a piece waits for leaves without it.
+     - Bench ``test=commit`` (this case from position 0, and a match of
+       40,000 bytes at offset 17,000 that reads its own output).
+   * - R13
+     - The head waits for line A in set 0, four older descriptors hold the
+       four ways of set 1, and a younger descriptor's set-1 line returns
+       before A. Holding it until a way frees blocks R, so A never arrives.
+     - High
+     - Already handled. A returning line that finds every way pinned and is
+       not the head's is dropped and its entry goes to ``LOST``; R is never
+       stalled for a way. The descriptor reads it again later.
+     - Bench ``test=scan_hazards`` (responses held back in this order, with
+       ``m_axi_rready`` watched); line-state model (drop to ``LOST``).
+   * - R14
+     - A 50-byte frame leaves the next frame at position 50. A writer that
+       counts bytes stores frame 2 at DRAM position 50, and every far copy
+       in frame 2 reads 14 bytes away from its source.
+     - High
+     - Already handled. The position after a frame is rounded up to the next
+       row, for output, DRAM addresses and ``wr_commit_pos`` alike, as the
+       interface states.
+     - Bench ``test=far_copies`` (a far match in frame 2 that reads the
+       50 bytes of frame 1 back from DRAM).
+   * - R15
+     - ``cfg_rst_n`` drops an AXI4-Lite write whose address was accepted
+       and whose data was not. A master that is not reset then sends the
+       data, which pairs with the next address.
+     - Medium
+     - Settled in the specification: the AXI4-Lite master that faces the
+       block is reset by ``cfg_rst_n`` too and ends an interrupted access
+       with an error toward its own master. The block forgets every
+       accepted address, data and read.
+     - Bench ``test=resets`` (a write cut after its address, a read cut
+       before its response, and an access in the first cycle after).
+   * - R16
+     - Software writes a new base and window and then requests the flush.
+       Reads queued before the flush form their addresses from the new
+       values, or from half of a 40-bit base.
+     - High
+     - Already handled. The core works from its own copy of base and
+       window, loaded only at ``rst_n`` and after a flush has drained;
+       ``cfg_rst_n`` leaves it alone.
+     - Bench ``test=window`` (registers rewritten and reset under far
+       traffic, read addresses checked before and after the flush).
+   * - R17
+     - Offset 0xC0000000 at position 0x00010000 with a 1 GiB window. The
+       source lies 1 GiB ahead of the commit, so the read waits for ever.
+     - High
+     - The plan had moved such an offset into the window (W + (O mod W)),
+       but that read could still wait behind a window's worth of
+       uncommitted bytes, and could put two reads of one DRAM address in
+       flight under two line numbers. An offset above the window now gives
+       a zero match with ``ERR_OFFSET`` and reads nothing.
+     - Bench ``test=errors`` (this case, and an offset inside the window
+       that reaches before the stream's start).

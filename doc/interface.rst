@@ -116,10 +116,11 @@ match length repeats the last ``O`` bytes (an offset of 1 repeats one byte).
 * ``O`` larger than the window size sets ``ERR_OFFSET``, and the match
   bytes are zeros, as with ``O`` = 0. No line is read for it, so a corrupt
   offset never waits for ``wr_commit_pos``.
-* A match with ``O`` within the window whose source lies before the first
-  position after ``rst_n`` or the last restart copies bytes whose content
-  is not specified. No error is raised, since the block keeps no record of
-  where the history starts.
+* A near match whose source lies before the first position after ``rst_n``
+  or the last restart copies bytes whose content is not specified. A far
+  match within the window always reads the DRAM address that the rule above
+  gives, wherever the stream started. No error is raised in either case,
+  since the block keeps no record of where the history starts.
 * With ``M`` = 0 the offset is ignored and no error is raised.
 
 A far match may read bytes that the block has not yet sent when the sequence

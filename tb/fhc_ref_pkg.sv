@@ -93,9 +93,13 @@ package fhc_ref_pkg;
 
     // Near copies are defined from near_start on, far copies of produced
     // bytes from far_start on; older far bytes come from DRAM as it stands.
+    // Bytes before history_start, the first position after a reset or
+    // restart, are left unchecked when dram_before_start is clear.
     bit [31:0]   position;
     bit [31:0]   near_start;
     bit [31:0]   far_start;
+    bit [31:0]   history_start;
+    bit          dram_before_start;
 
     bit [255:0]  history_data [bit [26:0]];
     bit [31:0]   history_known [bit [26:0]];
@@ -123,6 +127,7 @@ package fhc_ref_pkg;
       dram = memory;
       base = '0;
       window_log2 = 22;
+      dram_before_start = 1;
       reset();
     endfunction
 
@@ -135,6 +140,7 @@ package fhc_ref_pkg;
       position = '0;
       near_start = '0;
       far_start = '0;
+      history_start = '0;
       row_data = '0;
       row_known = '0;
       row_count = 0;
@@ -159,6 +165,7 @@ package fhc_ref_pkg;
       position = {start_position[31:5], 5'd0};
       near_start = position;
       far_start = position;
+      history_start = position;
     endfunction
 
     function bit [39:0] used_base();
@@ -192,7 +199,8 @@ package fhc_ref_pkg;
       end
     endfunction
 
-    // byte that a match at the present position copies from offset back
+    // byte that a match at the present position copies from offset back; an
+    // offset of 0 or above the window gives a zero
     function void source_byte(bit [31:0] offset, output bit [7:0] value, output bit known);
       bit [31:0] source;
       bit [31:0] produced_near;
@@ -208,12 +216,16 @@ package fhc_ref_pkg;
         if (offset <= produced_near)
           history_byte(source, value, known);
       end else if ({8'd0, offset} <= window_size()) begin
-        if (offset <= produced_far) begin
+        if (!dram_before_start && offset > position - history_start) begin
+          known = 0;
+        end else if (offset <= produced_far) begin
           history_byte(source, value, known);
         end else begin
           value = dram.read_byte(address_of(source));
           known = 1;
         end
+      end else begin
+        known = 1;
       end
     endfunction
 
@@ -338,7 +350,7 @@ package fhc_ref_pkg;
       end
 
       record.first_match_position = position;
-      if (match_length > 0 && offset > NEAR_LIMIT) begin
+      if (match_length > 0 && offset > NEAR_LIMIT && {8'd0, offset} <= window_size()) begin
         source = position - offset;
         match_end = source + match_length - 1;
         record.far = 1;

@@ -378,6 +378,7 @@ module fhc_tb;
   int unsigned     quiet_cycles = 0;
   int unsigned     progress_limit = 20000;
   bit              out_waiting = 1'b0;
+  bit [26:0]       writer_row = '0;
   logic [255:0]    out_data_held = '0;
   logic [31:0]     out_keep_held = '0;
   logic            out_last_held = 1'b0;
@@ -413,6 +414,13 @@ module fhc_tb;
     if (out_tkeep !== expected.keep || out_tlast !== expected.last)
       fail($sformatf("beat at stream position %08h: tkeep %08h, expected %08h; tlast %0d, expected %0d",
                      position, out_tkeep, expected.keep, out_tlast, expected.last));
+
+    // The writer places beats by its own row count, one row a beat, so a
+    // frame's short last beat still takes a whole row of DRAM.
+    if (writer_row != expected.row)
+      fail($sformatf("writer at row %07h, model at row %07h", writer_row, expected.row));
+    position = {writer_row, 5'd0};
+    writer_row = writer_row + 27'd1;
     model.dram.write_row(model.address_of(position), out_tdata, out_tkeep);
     commit.due = cycle + commit_lag;
     commit.value = position + 32;
@@ -429,6 +437,7 @@ module fhc_tb;
     if (!rst_n) begin
       commit_queue.delete();
       wr_commit_pos <= '0;
+      writer_row = '0;
       out_waiting <= 1'b0;
       quiet_cycles = 0;
       commit_set_request = 1'b0;
@@ -458,6 +467,7 @@ module fhc_tb;
       if (commit_set_request) begin
         commit_queue.delete();
         wr_commit_pos <= commit_set_value;
+        writer_row = commit_set_value[31:5];
         commit_set_request = 1'b0;
       end else begin
         while (commit_queue.size() > 0 && commit_queue[0].due <= cycle) begin
@@ -492,6 +502,10 @@ module fhc_tb;
   bit              unknown_id_on_ar = 1'b0;
   bit              response_spurious = 1'b0;
   bit [6:0]        response_id = '0;
+  bit              duplicate_request = 1'b0;
+  bit              duplicate_next = 1'b0;
+  bit [6:0]        duplicate_id = '0;
+  bit [511:0]      duplicate_data = '0;
   longint unsigned fetches_total = 0;
   int unsigned     address_reads [bit [39:0]];
   bit              ar_waiting = 1'b0;
@@ -500,6 +514,7 @@ module fhc_tb;
   bit [31:0]       ar_commit = '0;
   int unsigned     rready_low_cycles = 0;
   int unsigned     rready_limit = 64;
+  int unsigned     response_wait_max = 0;
 
   // A response that a run places against the AR channel: its ID, the cycle
   // in which it is presented, and, while ar_hold is set, the one cycle in
@@ -591,6 +606,17 @@ module fhc_tb;
     bit [6:0] free_id;
     bit used;
     free_id = '0;
+    if (duplicate_next) begin
+      m_axi_rvalid <= 1'b1;
+      m_axi_rid <= duplicate_id;
+      m_axi_rdata <= duplicate_data;
+      m_axi_rresp <= 2'd0;
+      m_axi_rlast <= 1'b1;
+      response_spurious = 1'b1;
+      response_id = duplicate_id;
+      duplicate_next = 1'b0;
+      return;
+    end
     if (stray_armed && cycle == stray_cycle) begin
       m_axi_rvalid <= 1'b1;
       m_axi_rid <= stray_id;
@@ -664,6 +690,7 @@ module fhc_tb;
       m_axi_arready <= 1'b0;
       ar_waiting <= 1'b0;
       response_spurious = 1'b0;
+      duplicate_next = 1'b0;
       rready_low_cycles = 0;
     end else begin
       // address channel
@@ -690,6 +717,12 @@ module fhc_tb;
 
       // data channel
       if (m_axi_rvalid && m_axi_rready) begin
+        if (!response_spurious && duplicate_request) begin
+          duplicate_next = 1'b1;
+          duplicate_id = response_id;
+          duplicate_data = m_axi_rdata;
+          duplicate_request = 1'b0;
+        end
         if (!response_spurious) begin
           index = -1;
           foreach (reads[i])
@@ -702,6 +735,8 @@ module fhc_tb;
       end
       if (m_axi_rvalid && !m_axi_rready) begin
         rready_low_cycles++;
+        if (rready_low_cycles > response_wait_max)
+          response_wait_max = rready_low_cycles;
         if (rready_low_cycles > rready_limit)
           fail($sformatf("m_axi_rready low for %0d cycles with a response waiting", rready_limit));
       end else begin
@@ -1441,6 +1476,58 @@ module fhc_tb;
       fail(misses.substr(2, misses.len() - 1));
   endtask
 
+  // A frame of 50 bytes leaves a padded row, and a far copy of it later
+  // reads the bytes from the rows where the writer put them.
+  task automatic short_frame_history();
+    bit [7:0] value;
+    bit [7:0] stored;
+    bit known;
+    phase("far copies of a 50-byte frame");
+    if (model.position != 0)
+      fail("short-frame case does not start from position 0");
+    void'(add_sequence(50, 0, 0, 1));
+    wait_idle();
+    reg_expect(REG_POSITION, 32'd64, "POSITION after a 50-byte frame");
+    for (int i = 0; i < 50; i++) begin
+      model.history_byte(i, value, known);
+      stored = model.dram.read_byte(model.address_of(i));
+      if (!known || stored !== value)
+        fail($sformatf("writer stored %02h for stream position %0d, the frame has %02h", stored, i, value));
+    end
+
+    void'(add_sequence(20000, 45, 20064 - 5, 0));
+    void'(add_sequence(0, 18, model.position - 32, 0));
+    void'(add_sequence(3, 50, model.position + 3, 0));
+    void'(add_sequence(0, 7, model.position - 43, 1));
+    wait_idle();
+    expect_errors(3'b000);
+  endtask
+
+  // Eight lines of set 14 are read one after another, so that the last four
+  // fill the set when a restart clears the cache. The same positions are then
+  // written again with new bytes, and after one fill in another set those
+  // four lines are looked up together. Each must be read again from DRAM.
+  task automatic restart_stale_lines();
+    bit [31:0] start;
+    phase("positions written again after a restart, old lines still in the slots");
+    start = 32'h0060_0000;
+    restart_at(start);
+    void'(add_sequence(36864, 0, 0, 1));
+    wait_idle();
+    for (int k = 0; k < 8; k++) begin
+      void'(add_sequence(0, 16, model.position - (start + 896 + 2048 * k + 8), 1));
+      wait_idle();
+    end
+
+    restart_at(start);
+    void'(add_sequence(36864, 0, 0, 1));
+    void'(add_sequence(0, 16, model.position - (start + 320 + 8), 1));
+    wait_idle();
+    for (int k = 4; k < 8; k++)
+      void'(add_sequence(0, 16, model.position - (start + 896 + 2048 * k + 8), k == 7));
+    wait_idle();
+  endtask
+
   // long far copies, repeated and colliding lines, and the near/far boundary
   task automatic test_far_copies();
     bit [31:0] source;
@@ -1450,6 +1537,7 @@ module fhc_tb;
     int latency;
     longint unsigned due;
 
+    short_frame_history();
     write_base(40'h3c_0000_0000);
     restart_at(32'h0040_0000);
 
@@ -1510,6 +1598,8 @@ module fhc_tb;
     void'(add_sequence(5, 300, NEAR_LIMIT - 1, 1));
     wait_idle();
 
+    restart_stale_lines();
+
     // two rows of one way for the first beat
     far_hit_latency(latency);
     if (latency > 9)
@@ -1517,9 +1607,35 @@ module fhc_tb;
     expect_errors(3'b000);
   endtask
 
+  // Far sources that the block has not sent when their sequence arrives,
+  // from the empty window after reset: first the sequence's own literals,
+  // then the match's own first bytes.
+  task automatic own_far_sources();
+    longint unsigned start;
+    longint unsigned first_done;
+    phase("far match over its own literals after reset");
+    if (model.position != 0 || wr_commit_pos != 0)
+      fail("own-source case does not start from position 0");
+    start = cycle;
+    void'(add_sequence(20000, 48, 17000, 1));
+    wait_idle(8000);
+    first_done = cycle - start;
+    phase($sformatf("20,000 literals and a 48-byte match at offset 17,000 done in %0d cycles", first_done));
+    if (reads_of(model.address_of(32'd2944)) != 1 || reads_of(model.address_of(32'd3008)) != 1)
+      fail("lines of positions 2944 to 3071 not read once each");
+
+    phase("far match over its own first bytes");
+    start = cycle;
+    void'(add_sequence(0, 40000, 17000, 1));
+    wait_idle(30000);
+    phase($sformatf("40,000-byte match at offset 17,000 done in %0d cycles", cycle - start));
+    expect_errors(3'b000);
+  endtask
+
   // matches that read their own output, with the writer's commit lagging
   task automatic test_commit();
     bit [31:0] commit_waits;
+    own_far_sources();
     commit_lag = 500;
     read_latency = 100;
     restart_at(32'h0080_0000);
@@ -1756,6 +1872,109 @@ module fhc_tb;
     end_frame();
     wait_idle();
     expect_errors(3'b000);
+
+    cfg_reset_in_access();
+  endtask
+
+  // The master faces the block with cfg_rst_n as its own reset, so it drops
+  // its valids and readies with the block and sends nothing of the access
+  // that the reset cut.
+  task automatic cfg_reset_pulse();
+    cfg_edge();
+    cfg_rst_n <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    cfg_edge();
+    cfg_edge();
+    reset_registers();
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  // register resets that cut a write between its address and its data, and
+  // a read before its response, each followed by an access in the first
+  // cfg_clk cycle after the release
+  task automatic cfg_reset_in_access();
+    cfg_view_t view;
+    int guard;
+    bit answered;
+
+    phase("register reset between a write's address and its data");
+    reg_write(REG_HIST_BASE_LO, 32'h0123_0000);
+    cfg_edge();
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= REG_HIST_BASE_LO;
+    s_axil_wstrb <= 4'hf;
+    accept_accesses(1'b1, 1'b0, 1'b0, "write address before the register reset");
+    cfg_edge();
+    cfg_reset_pulse();
+    cfg_step(view);
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= REG_START_POS;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= 32'h5a5a_8000;
+    s_axil_bready <= 1'b1;
+    cfg_step(view);
+    if (!(view.awvalid && view.awready && view.wvalid && view.wready))
+      fail($sformatf("write not accepted in the first cfg_clk cycle after cfg_rst_n (awready %0d wready %0d)",
+                     view.awready, view.wready));
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    update_registers(REG_START_POS, 32'h5a5a_8000, 4'hf);
+    answered = 1'b0;
+    guard = 0;
+    while (guard < 12) begin
+      cfg_step(view);
+      if (view.bvalid && view.bready) begin
+        if (answered)
+          fail("two write responses for one write after cfg_rst_n");
+        answered = 1'b1;
+      end
+      guard++;
+    end
+    if (!answered)
+      fail("no response to the write in the first cycle after cfg_rst_n");
+    s_axil_bready <= 1'b0;
+    reg_expect(REG_HIST_BASE_LO, 32'd0, "HIST_BASE_LO after its write was cut by cfg_rst_n");
+    reg_expect(REG_START_POS, 32'h5a5a_8000, "START_POS written after cfg_rst_n");
+
+    phase("register reset between a read's address and its data");
+    reg_write(REG_WINDOW_LOG2, 25);
+    reg_write(REG_HIST_BASE_HI, 32'h0000_00a7);
+    cfg_edge();
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= REG_HIST_BASE_HI;
+    accept_accesses(1'b0, 1'b0, 1'b1, "read address before the register reset");
+    cfg_edge();
+    cfg_reset_pulse();
+    s_axil_rready <= 1'b1;
+    cfg_step(view);
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= REG_WINDOW_LOG2;
+    cfg_step(view);
+    if (!(view.arvalid && view.arready))
+      fail("read not accepted in the first cfg_clk cycle after cfg_rst_n");
+    s_axil_arvalid <= 1'b0;
+    answered = 1'b0;
+    guard = 0;
+    while (guard < 12) begin
+      cfg_step(view);
+      if (view.rvalid && view.rready) begin
+        if (answered)
+          fail("two read responses for one read after cfg_rst_n");
+        else if (view.rdata !== 32'd22)
+          fail($sformatf("WINDOW_LOG2 reads %08h in the first read after cfg_rst_n, expected 22", view.rdata));
+        answered = 1'b1;
+      end
+      guard++;
+    end
+    if (!answered)
+      fail("no response to the read in the first cycle after cfg_rst_n");
+    s_axil_rready <= 1'b0;
+    reg_expect(REG_HIST_BASE_HI, 32'd0, "HIST_BASE_HI after cfg_rst_n");
+    reg_expect(REG_START_POS, 32'd0, "START_POS after cfg_rst_n");
   endtask
 
   // out-of-order responses, then each kind of bad response alone
@@ -1809,6 +2028,19 @@ module fhc_tb;
       expect_errors(3'b000);
     end
     ar_ready_percent = 100;
+
+    // the same ID again in the cycle after its response was taken
+    phase("a second response for a read already answered");
+    duplicate_request = 1'b1;
+    repeat (40)
+      void'(add_random(mix));
+    end_frame();
+    wait_idle();
+    if (duplicate_request)
+      fail("no response to repeat");
+    expect_errors(3'b010);
+    reg_write(REG_STATUS, 32'h0000_0200);
+    expect_errors(3'b000);
 
     // responses placed against the AR handshake, from an empty cache
     read_latency = 20;
@@ -2003,6 +2235,15 @@ module fhc_tb;
     void'(add_sequence(0, 24, 500, 0));
     void'(add_sequence(0, 0, 77, 1));
     wait_idle();
+
+    // long near matches, each to an idle block
+    lengths = '{512, 600, 1023, 1536, 4097, 70000};
+    foreach (lengths[i]) begin
+      offset = (i % 2 == 0) ? 100 : NEAR_LIMIT - 3 * i;
+      void'(add_sequence(0, lengths[i], offset, 1));
+      wait_idle();
+    end
+    expect_errors(3'b000);
   endtask
 
   task automatic literal_error_case(string name);
@@ -2012,6 +2253,14 @@ module fhc_tb;
     reg_read(REG_STATUS, status);
     if (!status[STATUS_ERR_LITERAL])
       fail($sformatf("ERR_LITERAL not set by %s", name));
+
+    // a W1C write clears only the bits that it writes, in the bytes that it strobes
+    reg_write(REG_STATUS, 32'h0000_0300);
+    expect_errors(3'b100);
+    reg_write(REG_STATUS, 32'h0000_0400, 4'b1101);
+    expect_errors(3'b100);
+    reg_write(REG_STATUS, 32'hffff_04ff, 4'b0010);
+    expect_errors(3'b000);
     literal_spare = 1'b0;
     core_reset();
     void'(add_sequence(50, 60, 20, 1));
@@ -2071,6 +2320,44 @@ module fhc_tb;
     model.literal_beats.push_back(beat);
     literal_spare = 1'b1;
     literal_error_case("six literal bytes too few");
+
+    corrupt_offsets();
+  endtask
+
+  // An offset above a 1 GiB window points 1 GiB ahead of the commit
+  // position, and an offset inside the window points before the first
+  // position after reset. Neither may stop the block. The first is an error
+  // with zeros for its bytes and no line read; the model leaves the bytes of
+  // the second unchecked.
+  task automatic corrupt_offsets();
+    mix_t mix;
+    mix = make_mix(20, 8, 60, 50, 10, 32'h0010_0000, 10);
+
+    phase("offset 0xC0000000 in a 1 GiB window");
+    reg_write(REG_WINDOW_LOG2, 30);
+    restart_at(32'h0001_0000);
+    void'(add_sequence(0, 64, 32'hc000_0000, 0));
+    void'(add_sequence(5, 40, 32'hc000_0000, 0));
+    repeat (40)
+      void'(add_random(mix));
+    end_frame();
+    wait_idle(20000);
+    expect_errors(3'b001);
+    reg_write(REG_STATUS, 32'h0000_0100);
+
+    phase("offsets inside the window that reach before the first position");
+    core_reset();
+    model.dram_before_start = 1'b0;
+    void'(add_sequence(100, 64, 20000, 0));
+    void'(add_sequence(16370 - model.position, 64, 16400, 0));
+    void'(add_sequence(0, 64, 32'h3000_0000, 0));
+    void'(add_sequence(0, 100, 32'h4000_0000, 1));
+    repeat (40)
+      void'(add_random(mix));
+    end_frame();
+    wait_idle(20000);
+    model.dram_before_start = 1'b1;
+    expect_errors(3'b000);
   endtask
 
   task automatic window_traffic(int unsigned far_limit, int count);
@@ -2110,6 +2397,162 @@ module fhc_tb;
     void'(add_sequence(0, 100, 32'h3fff_ffc1, 1));
     window_traffic(32'h4000_0000, 150);
     expect_errors(3'b000);
+
+    config_under_traffic();
+  endtask
+
+  task automatic wait_traffic(string name);
+    int guard;
+    guard = 0;
+    while (!(reads.size() > 2 && model.records.size() > 10)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 5000)
+        fail($sformatf("far traffic did not build up before %s", name));
+    end
+  endtask
+
+  // A new base and window are written while far reads queue at the old
+  // ones, then flushed. The check of every read address follows the
+  // configuration that the model loads at the end of the flush.
+  task automatic config_under_traffic();
+    mix_t mix;
+    longint unsigned fetches_before;
+    int unsigned waiting;
+
+    phase("new base and window written and flushed under far traffic");
+    write_base(40'h2a_4430_0000);
+    reg_write(REG_WINDOW_LOG2, 20);
+    flush_and_wait(1'b0);
+    mix = make_mix(8, 16, 64, 90, 0, 32'h0010_0000, 0);
+    ar_ready_percent = 15;
+    repeat (120)
+      void'(add_random(mix));
+    end_frame();
+    wait_traffic("the new configuration");
+    write_base(40'h61_0005_0000);
+    reg_write(REG_WINDOW_LOG2, 16);
+    waiting = model.records.size();
+    if (waiting == 0)
+      fail("every sequence accepted before the new configuration was written");
+    fetches_before = fetches_total;
+    while (model.records.size() > 0)
+      @(negedge clk);
+    flush_and_wait(1'b0);
+    phase($sformatf("%0d sequences accepted and %0d lines read after the writes, before the flush ended",
+                    waiting, fetches_total - fetches_before));
+    if (fetches_total == fetches_before)
+      fail("no line read between the register writes and the end of the flush");
+    ar_ready_percent = 100;
+    window_traffic(32'h0001_0000, 150);
+
+    // Sequences accepted after a register reset still use the loaded
+    // configuration, and the next flush loads the reset values with one
+    // word of the base rewritten.
+    phase("register reset under far traffic, then a flush");
+    mix = make_mix(8, 16, 64, 90, 0, 32'h0001_0000, 0);
+    ar_ready_percent = 30;
+    repeat (120)
+      void'(add_random(mix));
+    end_frame();
+    wait_traffic("the register reset");
+    cfg_reset_pulse();
+    cfg_edge();
+    reg_expect(REG_WINDOW_LOG2, 22, "WINDOW_LOG2 after cfg_rst_n");
+    reg_expect(REG_HIST_BASE_HI, 0, "HIST_BASE_HI after cfg_rst_n");
+    reg_write(REG_HIST_BASE_LO, 32'h8765_8000);
+    repeat (40)
+      void'(add_random(mix));
+    end_frame();
+    while (model.records.size() > 0)
+      @(negedge clk);
+    flush_and_wait(1'b0);
+    ar_ready_percent = 100;
+    window_traffic(32'h0010_0000, 100);
+    expect_errors(3'b000);
+  endtask
+
+  task automatic expect_busy(bit expected, string when);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== expected)
+      fail($sformatf("STATUS.BUSY %0d %s", status[STATUS_BUSY], when));
+  endtask
+
+  // STATUS.BUSY with nothing in the block but literal beats, then an output
+  // beat that the writer does not take
+  task automatic busy_cases();
+    wait_idle();
+    wait_not_busy();
+    sequence_hold = 1'b1;
+    void'(add_sequence(200, 0, 0, 1));
+    tick(100);
+    if (model.literal_beats.size() < 7)
+      expect_busy(1'b1, "with literal beats taken and no sequence");
+    else
+      phase("no literal beat taken ahead of its sequence");
+    sequence_hold = 1'b0;
+    wait_idle();
+    wait_not_busy();
+
+    out_ready_percent = 0;
+    void'(add_sequence(0, 64, 100, 1));
+    while (model.records.size() > 0)
+      @(negedge clk);
+    tick(40);
+    expect_busy(1'b1, "with output beats waiting for out_tready");
+    out_ready_percent = 100;
+    wait_idle();
+    wait_not_busy();
+    expect_busy(1'b0, "with the block idle");
+  endtask
+
+  // one write with its address and data accepted at different cfg_clk edges
+  task automatic reg_write_split(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, bit data_first, int gap);
+    cfg_view_t view;
+    bit [31:0] old_value;
+    bit [31:0] read_value;
+    int guard;
+    reg_read(address, old_value);
+    cfg_edge();
+    if (data_first) begin
+      s_axil_wvalid <= 1'b1;
+      s_axil_wdata <= data;
+      s_axil_wstrb <= strobe;
+      accept_accesses(1'b0, 1'b1, 1'b0, "write data alone");
+    end else begin
+      s_axil_awvalid <= 1'b1;
+      s_axil_awaddr <= address;
+      accept_accesses(1'b1, 1'b0, 1'b0, "write address alone");
+    end
+    repeat (gap) begin
+      cfg_step(view);
+      if (view.bvalid)
+        fail("write response before the write's second half was accepted");
+    end
+    reg_read(address, read_value);
+    if (read_value !== old_value)
+      fail($sformatf("register %02h reads %08h with half a write accepted, expected %08h", address, read_value, old_value));
+    if (data_first) begin
+      s_axil_awvalid <= 1'b1;
+      s_axil_awaddr <= address;
+      accept_accesses(1'b1, 1'b0, 1'b0, "write address after its data");
+    end else begin
+      s_axil_wvalid <= 1'b1;
+      s_axil_wdata <= data;
+      s_axil_wstrb <= strobe;
+      accept_accesses(1'b0, 1'b1, 1'b0, "write data after its address");
+    end
+    update_registers(address, data, strobe);
+    s_axil_bready <= 1'b1;
+    guard = 0;
+    do begin
+      cfg_step(view);
+      guard++;
+      if (guard > 200)
+        fail("no response to a split write");
+    end while (!(view.bvalid && view.bready));
+    s_axil_bready <= 1'b0;
   endtask
 
   // every register, the counters, flush and restart
@@ -2167,6 +2610,12 @@ module fhc_tb;
     reg_expect(REG_START_POS, 32'hffff_ffe0, "START_POS after writing ones");
     reg_write(REG_START_POS, 32'h0000_0000, 4'b0001);
     reg_expect(REG_START_POS, 32'hffff_ff00, "START_POS after a byte-0 write");
+    reg_write_split(REG_START_POS, 32'h0000_1240, 4'b0011, 1'b0, 3);
+    reg_expect(REG_START_POS, 32'hffff_1240, "START_POS after a write with its address first");
+    reg_write_split(REG_HIST_BASE_LO, 32'h00ab_8000, 4'b0100, 1'b1, 3);
+    reg_expect(REG_HIST_BASE_LO, 32'h00ab_0000, "HIST_BASE_LO after a write with its data first");
+    reg_write(REG_HIST_BASE_LO, 32'h0000_0000);
+    reg_write(REG_START_POS, 32'hffff_ff00);
 
     // read-only and unmapped writes change nothing
     unmapped = '{REG_POSITION, REG_SEQUENCES, REG_OUT_BEATS, REG_LOOKUPS, REG_FETCHES, REG_COMMIT_WAITS, 8'h1c, 8'h3c, 8'hf0};
@@ -2248,6 +2697,8 @@ module fhc_tb;
     wait_not_busy();
     check_counters("after a workload", 1'b1);
     reg_expect(REG_STATUS, 0, "STATUS when idle");
+    busy_cases();
+    check_counters("after the busy cases", 1'b1);
 
     // clear when idle, then during traffic
     reg_write(REG_CONTROL, CONTROL_CLEAR);
@@ -2307,6 +2758,8 @@ module fhc_tb;
     if (reads.size() > 0 && !status[STATUS_BUSY])
       fail("STATUS.BUSY clear with a line read outstanding");
     wait_idle();
+    expect_errors(3'b011);
+    reg_write(REG_STATUS, 32'h0000_0700, 4'b1101);
     expect_errors(3'b011);
     reg_write(REG_STATUS, 32'h0000_0003);
     expect_errors(3'b011);
@@ -2578,7 +3031,9 @@ module fhc_tb;
       // goes ahead of its match and lets the row out.
       void'(add_sequence(8, 16, model.position + 8 - fifth, 0));
       for (int way = 1; way < 4; way++)
-        record = add_sequence(0, 16, model.position - (base_line + step + 32 * way) * 64, way == 3);
+        record = add_sequence(0, 16, model.position - (base_line + step + 32 * way) * 64, 0);
+      held[model.address_of((base_line + step + 200) * 64)] = 1'b1;
+      record = add_sequence(0, 16, model.position - (base_line + step + 200) * 64 - 8, 1);
       wait_accepted(piece.index);
       accepted = last_accept_cycle;
       guard = 0;
@@ -2728,14 +3183,305 @@ module fhc_tb;
     end
   endtask
 
+  // The head waits for line A of set 0 while four younger descriptors pin
+  // every way of set 1. A fifth line of set 1 then returns before A and finds
+  // no way, and the R channel must still take each response promptly.
+  task automatic scan_full_set_behind_head();
+    bit [39:0] held_address;
+    bit [39:0] fifth_address;
+    bit [39:0] pinned [$];
+    int unsigned pinned_reads [$];
+    int unsigned fifth_reads;
+    int guard;
+    scan_case_start("responses fill a set behind a waiting head");
+    held_address = model.address_of(32'd2048);
+    fifth_address = model.address_of(32'd8256);
+    fifth_reads = reads_of(fifth_address);
+    held[held_address] = 1'b1;
+    void'(add_sequence(0, 16, model.position - 32'd2056, 0));
+    for (int way = 0; way < 4; way++) begin
+      pinned.push_back(model.address_of(64 + 2048 * way));
+      pinned_reads.push_back(reads_of(pinned[way]));
+      void'(add_sequence(0, 16, model.position - (64 + 2048 * way + 8), 0));
+    end
+    void'(add_sequence(0, 16, model.position - 32'd8264, 1));
+
+    response_wait_max = 0;
+    guard = 0;
+    while (reads_of(fifth_address) == fifth_reads || find_read(fifth_address) >= 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000)
+        fail($sformatf("line %010h not read and returned while the head waits", fifth_address));
+    end
+    tick(100);
+    if (find_read(held_address) < 0)
+      fail($sformatf("line %010h not read", held_address));
+    foreach (pinned[i])
+      if (reads_of(pinned[i]) != pinned_reads[i] + 1 || find_read(pinned[i]) >= 0)
+        fail($sformatf("line %010h of set 1 not read and returned once", pinned[i]));
+    if (response_wait_max > 4)
+      fail($sformatf("a response waited %0d cycles for m_axi_rready while the head's line was held back", response_wait_max));
+    phase($sformatf("responses waited at most %0d cycles; the fifth line of set 1 was read %0d times",
+                    response_wait_max, reads_of(fifth_address) - fifth_reads));
+    held.delete();
+    wait_idle();
+    foreach (pinned[i])
+      if (reads_of(pinned[i]) != pinned_reads[i] + 1)
+        fail($sformatf("pinned line %010h read %0d times", pinned[i], reads_of(pinned[i]) - pinned_reads[i]));
+  endtask
+
+  // The head waits for a line of set 4 while 70 pieces over a line of set 0
+  // and the next line of set 1 follow it. The first four pin every way of
+  // both sets, so the lines of the others are dropped, which leaves entries
+  // all through the line table lost. Once the head's line returns, each
+  // piece in turn must have its lines read again.
+  task automatic scan_dropped_lines();
+    bit [39:0] head_address;
+    bit [31:0] lookups;
+    int unsigned waiting;
+    int unsigned read_pieces;
+    int stable;
+    int guard;
+    phase("pieces over two full sets behind a waiting head");
+    core_reset();
+    head_address = model.address_of(line_below(4, 0));
+    held[head_address] = 1'b1;
+    void'(add_sequence(0, 16, model.position - line_below(4, 8), 0));
+    for (int piece = 1; piece <= 70; piece++)
+      void'(add_sequence(0, 48, model.position - line_below(32 * piece, 40), piece == 70));
+
+    // until the block takes no more sequences
+    waiting = model.records.size();
+    stable = 0;
+    guard = 0;
+    while (stable < 400) begin
+      @(negedge clk);
+      if (model.records.size() == waiting) begin
+        stable++;
+      end else begin
+        stable = 0;
+        waiting = model.records.size();
+      end
+      guard++;
+      if (guard > 8000)
+        fail("sequences still being taken after 8000 cycles with the head waiting");
+    end
+    reg_read(REG_LOOKUPS, lookups);
+    read_pieces = 0;
+    for (int piece = 1; piece <= 70; piece++)
+      if (reads_of(model.address_of(line_below(32 * piece + 1, 0))) > 0)
+        read_pieces++;
+    phase($sformatf("%0d sequences waiting, %0d lookups, second lines of %0d pieces read, %0d reads",
+                    waiting, lookups, read_pieces, fetches_total));
+    held.delete();
+    wait_idle(20000);
+  endtask
+
+  // Three ways of set 12 are pinned behind a waiting head and the fourth is
+  // unpinned. A new line of set 12 must take that way, so it is read once.
+  task automatic scan_unpinned_way();
+    bit [39:0] head_address;
+    bit [39:0] new_address;
+    int unsigned reads_before;
+    int guard;
+    phase("a new line takes the one unpinned way of a full set");
+    for (int free_way = 0; free_way < 4; free_way++) begin
+      steal_case_start(0);
+      head_address = model.address_of(line_below(4, 0));
+      new_address = model.address_of(line_below(140, 0));
+      reads_before = reads_of(new_address);
+      held[head_address] = 1'b1;
+      void'(add_sequence(0, 16, model.position - line_below(4, 8), 0));
+      for (int way = 0; way < 4; way++)
+        if (way != free_way)
+          void'(add_sequence(0, 16, model.position - line_below(12 + 32 * way, 40), 0));
+      void'(add_sequence(0, 16, model.position - line_below(140, 8), 1));
+      guard = 0;
+      while (reads_of(new_address) == reads_before || find_read(new_address) >= 0) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 1000)
+          fail($sformatf("line %010h not read and returned", new_address));
+      end
+      tick(40);
+      held.delete();
+      wait_idle();
+      if (reads_of(new_address) != reads_before + 1)
+        fail($sformatf("line %010h read %0d times with way %0d of its set unpinned",
+                       new_address, reads_of(new_address) - reads_before, free_way));
+    end
+  endtask
+
+  // Entries 1 to 70 hold lines of other sets, and entries 71 to 74 then pin
+  // the four lines of set 12 behind a head that waits for a fifth. When the
+  // head's line returns it takes one of those ways, and the hit on the line
+  // that it replaced must read that line again.
+  task automatic scan_victim_entry();
+    bit [39:0] head_address;
+    int unsigned line;
+    int pieces;
+    phase("steal from an entry high in the line table");
+    for (int first = 0; first < 4; first++) begin
+      steal_case_start(0);
+      head_address = model.address_of(line_below(140, 0));
+      held[head_address] = 1'b1;
+      void'(add_sequence(0, 16, model.position - line_below(140, 8), 0));
+      line = 300;
+      pieces = 0;
+      while (pieces < 35) begin
+        if (!((line % 32) inside {11, 12}) && !(((line + 1) % 32) inside {11, 12})) begin
+          void'(add_sequence(0, 48, model.position - line_below(line, 40), 0));
+          pieces++;
+        end
+        line += 2;
+      end
+      for (int n = 0; n < 4; n++)
+        void'(add_sequence(0, 16, model.position - line_below(12 + 32 * ((first + n) % 4), 40), n == 3));
+      wait_held_read(head_address);
+      tick(20);
+      held.delete();
+      wait_idle();
+    end
+  endtask
+
+  // With every slot resident, a burst of hits fills the line table one
+  // entry a cycle up to its limit behind a head that waits for a new line.
+  // The pieces start halfway through the resident lines, and the piece over
+  // lines 108 and 109 takes the place of the 59th, so that the upper entries
+  // are left naming lines of known ways of sets 0 and 12 for the cases after
+  // this one.
+  task automatic scan_table_of_hits();
+    bit [39:0] head_address;
+    int unsigned first_line;
+    int guard;
+    phase("line table filled by a burst of hits");
+    core_reset();
+    void'(add_sequence(0, 8192, model.position - line_below(256, 0), 1));
+    wait_idle();
+    head_address = model.address_of(line_below(396, 0));
+    held[head_address] = 1'b1;
+    void'(add_sequence(0, 16, model.position - line_below(396, 8), 0));
+    for (int piece = 0; piece < 64; piece++) begin
+      first_line = (2 * piece + 64) % 128;
+      if (piece == 22)
+        first_line = 52;
+      else if (piece == 58)
+        first_line = 108;
+      void'(add_sequence(0, 48, model.position - line_below(256 + first_line, 40), piece == 63));
+    end
+    guard = 0;
+    while (find_read(head_address) < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 1000)
+        fail($sformatf("line %010h not read", head_address));
+    end
+    tick(200);
+    held.delete();
+    wait_idle();
+  endtask
+
+  // The head's line returns just after a younger line of its set has taken
+  // the last invalid way, so that every way is pinned and one of them only
+  // by a fill. The head's line may take a way in HOLD but never the one
+  // being filled. Beforehand a line of set 20 that can only take the third
+  // way moves the round-robin pointer past it, which makes the way being
+  // filled the next in turn.
+  task automatic scan_steal_during_fill();
+    bit [39:0] head_address;
+    bit [39:0] young_address;
+    int unsigned young_reads;
+    int unsigned pinned_reads;
+    int unsigned pinned_after;
+    int guard;
+    phase("head's line returns while its set's last way is being filled");
+    core_reset();
+    for (int way = 0; way < 4; way++)
+      void'(add_sequence(0, 16, model.position - line_below(20 + 32 * way, 8), way == 3));
+    wait_idle();
+    void'(add_sequence(0, 16, model.position - line_below(148, 8), 0));
+    for (int way = 0; way < 4; way++)
+      if (way != 2)
+        void'(add_sequence(0, 16, model.position - line_below(20 + 32 * way, 24), way == 3));
+    wait_idle();
+    flush_and_wait(1'b0);
+
+    for (int way = 0; way < 3; way++)
+      void'(add_sequence(0, 16, model.position - line_below(12 + 32 * way, 8), way == 2));
+    wait_idle();
+    head_address = model.address_of(line_below(140, 0));
+    young_address = model.address_of(line_below(172, 0));
+    young_reads = reads_of(young_address);
+    pinned_reads = 0;
+    for (int way = 0; way < 3; way++)
+      pinned_reads += reads_of(model.address_of(line_below(12 + 32 * way, 0)));
+    held[head_address] = 1'b1;
+    void'(add_sequence(0, 16, model.position - line_below(140, 8), 0));
+    for (int way = 0; way < 3; way++)
+      void'(add_sequence(0, 16, model.position - line_below(12 + 32 * way, 40), 0));
+    void'(add_sequence(0, 16, model.position - line_below(172, 8), 1));
+    guard = 0;
+    while (reads_of(young_address) == young_reads || find_read(young_address) >= 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 1000)
+        fail($sformatf("line %010h not read and returned", young_address));
+    end
+    held.delete();
+    wait_idle();
+    pinned_after = 0;
+    for (int way = 0; way < 3; way++)
+      pinned_after += reads_of(model.address_of(line_below(12 + 32 * way, 0)));
+    if (pinned_after != pinned_reads + 1 || reads_of(young_address) != young_reads + 1)
+      fail($sformatf("%0d reads of the three held lines and %0d of the line being filled, expected 1 and 1",
+                     pinned_after - pinned_reads, reads_of(young_address) - young_reads));
+  endtask
+
+  // A line that the head needs is lost while the fetch queue holds a line
+  // that waits for wr_commit_pos, so only the head's re-read can fetch it.
+  task automatic scan_head_lost();
+    bit [39:0] new_address;
+    bit [39:0] lost_address [4];
+    int unsigned reads_before [4];
+    int unsigned again;
+    phase("head line lost behind a queued read that waits for the commit");
+    steal_case_start(0);
+    new_address = model.address_of(line_below(140, 0));
+    for (int way = 0; way < 4; way++) begin
+      lost_address[way] = model.address_of(line_below(12 + 32 * way, 0));
+      reads_before[way] = reads_of(lost_address[way]);
+    end
+    held[new_address] = 1'b1;
+    void'(add_sequence(0, 16, model.position - line_below(140, 8), 0));
+    for (int way = 0; way < 4; way++)
+      void'(add_sequence(0, 16, model.position - line_below(12 + 32 * way, 40), 0));
+    void'(add_sequence(20000, 16, 17000, 1));
+    wait_held_read(new_address);
+    held.delete();
+    wait_idle();
+    again = 0;
+    for (int way = 0; way < 4; way++)
+      again += reads_of(lost_address[way]) - reads_before[way];
+    if (again != 1)
+      fail($sformatf("%0d lines of set 12 read again after one steal, expected 1", again));
+  endtask
+
   task automatic test_scan_hazards();
     read_latency = 20;
+    scan_dropped_lines();
+    scan_victim_entry();
+    scan_table_of_hits();
+    scan_unpinned_way();
+    scan_steal_during_fill();
+    scan_full_set_behind_head();
     scan_free_entry();
     scan_steal_hit();
     scan_stale_tag();
     scan_last_release();
     scan_steal_victim();
     scan_first_line();
+    scan_head_lost();
     expect_errors(3'b000);
   endtask
 
