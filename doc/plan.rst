@@ -329,8 +329,7 @@ cycle 4 of the latency table. A two-line far hit whose first row needs two
 rows of one way is then valid in cycle 9, at the bound. The first step of a
 sequence computes the source position as position + L - O and the next
 position as position + L + M, rounded up to a multiple of 32 after a frame's
-last sequence; later steps count lines in registers. The frame's literal total
-goes to the copy unit at the first step of the sequence with ``seq_last``.
+last sequence; later steps count lines in registers.
 
 After a frame's last sequence, the next sequence waits one cycle in S1
 while the position is rounded up to a row. A sequence adds less than 2 MiB,
@@ -554,8 +553,10 @@ turns into the segment's bytes at their place in the output row.
   offset of 32 to 63 needs the row merged in the cycle before, so output
   register, forward select, rotator and merge form a one-cycle loop; the
   rotate amount is fixed for the copy and registered before it starts.
-* Offsets under 32 step through their first row from the bytes merged just
-  before and then continue in the same loop (see "Short offsets" below).
+* Offsets of 5 to 31 step through their first row from the bytes merged just
+  before and then continue in the same loop. Offsets of 1 to 4 copy every
+  row from a pattern built from the four bytes before the match (see "Short
+  offsets" below).
 * Far source rows come from the line cache: four 64x256 macros, one a way,
   each line in two rows. Rows of two different ways are read in one cycle;
   two rows of one way take two.
@@ -613,13 +614,13 @@ other (near bank 0 and bank 1, or rows 0 and 2 and rows 1 and 3 of a far
 piece's two lines). The two registers form a 64-byte ring indexed by the
 source position modulo 64, which one rotator of five 2:1 levels turns into
 the row. The rotator's two input rows (the source registers in either order,
-or for a short offset the rows finished before and the row being built) are
-picked by one-hot selects that the X stage registers, one gate level ahead of
-the rotator. Each output row moves the window on by one source row, so a
+or for an offset of 5 to 63 the rows finished before and the row being built)
+are picked by one-hot selects that the X stage registers, one gate level ahead
+of the rotator. Each output row moves the window on by one source row, so a
 later slice reads at most one new row and keeps the other. The first slice
 reads both rows when it needs both, from the two banks or from two ways at
-once. Two rows of one way are read in consecutive cycles, the first of them
-in a cycle that plans no match slice.
+once. Two rows of one way are read in consecutive cycles, the first of them in
+a cycle that plans no match slice.
 
 A near read always takes its bank, so that the bank enable waits for no
 forwarding check. In the X stage the near history looks the row up among its
@@ -633,14 +634,33 @@ Short offsets
 
 Offsets of 32 to 63 read the two rows finished before the current one, which
 the M stage keeps in registers, through the rotator in the one-cycle loop.
-Offsets under 32 have no replicator of their own. Their first slices copy
-``O`` bytes at a time from the previous row and the row being built, through
-the same loop, and double the step whenever the bytes copied so far allow
-it. Once the step is a multiple of ``O`` between 32 and 62, the match goes on
-in the loop at that offset, one row a cycle. The first row therefore takes
-two cycles for offsets of 16 to 31, three for 5 to 15, and four to six for 1
-to 4. For offsets of 1 to 4 the first beat comes one to three cycles after
-the 9-cycle bound of the interface, which is still open.
+
+Offsets of 5 to 31 step through their first row in the same loop. Their first
+slices copy ``O`` bytes at a time from the previous row and the row being
+built, and double the step whenever the bytes copied so far allow it. Once
+the step is a multiple of ``O`` between 32 and 62, the match goes on in the
+loop at that offset, one row a cycle. The first row takes at most two cycles
+for offsets of 11 to 31 and at most three for 5 to 10, so the first beat is
+valid by cycle 8 or 9 of the latency table.
+
+Offsets of 1 to 4 would need up to six such cycles, so they use a small
+replicator instead. In the X stage of the match's first slice it takes the four bytes before the match start from the row being built and
+the row before it, and loads a pattern window whose byte ``i`` is pattern byte
+``i mod O`` into the even source register and the first three bytes of the odd
+one. Every row of the match is then that window through the rotator, rotated
+by ``(32 r - s) mod O`` for row ``r`` of a match that starts at byte ``s``.
+The amount is below 4, so the rotator never reads further into the odd
+register. At ``O`` = 3 and ``s`` = 5, for example, the rows are rotated by 1,
+0, 2, 1 and so on. The match runs at one row a cycle from its first row, and
+its first beat is valid in cycle 7. No ring read loads the source registers
+while such a match is the head, so the window stays for all of its rows, and
+the replicator is not on the loop.
+
+The row registers hold only what the M stage has merged, so the first slice of
+an offset of 1 to 4 waits one cycle when a slice was planned, or a row
+finished, in the cycle before. A match with ``L`` = 0 in an otherwise empty
+block never waits. Behind a literal run in its own frame, such a match gives
+its first beat in cycle 9 or 10, where the stepping gave 8 to 13.
 
 Output queue and literal check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,9 +689,10 @@ The literal count of a frame is checked where the literals are used. The
 ring marks the row of each ``lit_tlast`` beat and keeps the byte count of a
 short one in its byte 31, which no frame reads. A frame must end exactly at
 the last valid byte of the first marked row that it reads, and reading past
-a marked row or ending anywhere else pulses ``error_literal``. The
-descriptors carry the same totals as ``frame_literals``, so the result is the
-same as a comparison with them, without a queue of totals.
+a marked row or ending anywhere else pulses ``error_literal``. At a frame end
+the copy unit's literal position has moved by the sum of the frame's literal
+lengths, so this is the same check as a comparison of that total with the
+beats, and it needs no queue of totals.
 
 A line fill writes its low row at the edge that accepts it and its high row
 from a buffer after that, each in a cycle in which the copy unit does not
@@ -742,9 +763,12 @@ Cycle  Step
 7      ``out_tvalid``
 =====  =====================================================================
 
-A far hit whose first row needs two rows of one way reads them in cycles 4
-and 5 and is valid in 8. The bound is 9 for all three cases. A later change
-that adds a stage must show where a slot was removed.
+A far hit whose first row needs two rows of one way reads them in cycles 4 and
+5 and is valid in 8. The bound is 9 for all three cases. A near copy follows
+the table at offsets of 1 to 4 and of 32 or more. At offsets of 5 to 31 its
+first row can take one or two more cycles in the loop, which puts its first
+beat in cycle 8 or 9 at the latest (see Short offsets). A later change that
+adds a stage must show where a slot was removed.
 
 Timing-critical paths
 ---------------------
@@ -756,7 +780,9 @@ Two paths set the clock.
   valid flops, and the hit and way flops. The tag macros sit beside those
   flops and nothing else is on the path.
 * The write-to-read forward loop for offsets of 32 to 63: output register,
-  forward select, rotator, merge and back into the output register.
+  forward select, rotator, merge and back into the output register. The
+  replicator for offsets of 1 to 4 reads the loop's registers in the X stage,
+  so it adds load to the loop but no logic.
 
 Memories
 --------

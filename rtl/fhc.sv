@@ -115,10 +115,6 @@ module fhc #(
   logic [511:0] fill_data;
   logic         fill_done;
 
-  // frame literal totals for the literal check
-  logic         frame_valid;
-  logic [31:0]  frame_literals;
-
   fhc_clock_gate u_cfg_gate (
     .clk        (clk),
     .enable     (cfg_clken),
@@ -173,8 +169,6 @@ module fhc #(
     .fill_set         (fill_set),
     .fill_data        (fill_data),
     .fill_done        (fill_done),
-    .frame_valid      (frame_valid),
-    .frame_literals   (frame_literals),
     .event_sequence   (event_sequence),
     .event_lookup     (event_lookup),
     .event_fetch      (event_fetch),
@@ -213,8 +207,6 @@ module fhc #(
     .fill_set      (fill_set),
     .fill_data     (fill_data),
     .fill_done     (fill_done),
-    .frame_valid   (frame_valid),
-    .frame_literals(frame_literals),
     .event_beat    (event_beat),
     .error_literal (error_literal),
     .busy          (data_busy)

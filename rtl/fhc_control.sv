@@ -60,10 +60,6 @@ module fhc_control
   output logic [511:0] fill_data,
   input  logic         fill_done,
 
-  // frame literal totals
-  output logic         frame_valid,
-  output logic [31:0]  frame_literals,
-
   // events and status
   output logic         event_sequence,
   output logic         event_lookup,
@@ -180,8 +176,6 @@ module fhc_control
     .descriptor_ready(descriptor_ready),
     .rob_room        (rob_room),
     .rob_empty       (rob_empty),
-    .frame_valid     (frame_valid),
-    .frame_literals  (frame_literals),
     .event_sequence  (event_sequence),
     .event_lookup    (event_lookup),
     .error_offset    (error_offset),

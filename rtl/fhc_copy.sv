@@ -68,6 +68,7 @@ module fhc_copy
     logic [5:0]  offset;
     logic        short_offset;
     logic        step_offset;
+    logic        pattern_offset;
     logic [4:0]  set0;
     logic [4:0]  set1;
     logic [1:0]  way0;
@@ -168,9 +169,10 @@ module fhc_copy
   assign near_span = 7'(near_first) + 7'(issue.match_len[5:0]);
   assign far_span = 7'(issue.line_offset[4:0]) + 7'(issue.match_len[5:0]);
 
-  // A short offset steps through the first row at most offset bytes at a time
+  // An offset of 5 to 31 steps through the first row at most offset bytes at
+  // a time
   always_comb begin
-    if (issue.kind == KIND_NEAR && issue.offset < 15'd32 && issue.offset[5:0] < match_room) begin
+    if (issue.kind == KIND_NEAR && issue.offset < 15'd32 && issue.offset > 15'd4 && issue.offset[5:0] < match_room) begin
       match_cap = issue.offset[5:0];
     end else begin
       match_cap = match_room;
@@ -183,8 +185,9 @@ module fhc_copy
     incoming.kind = issue.kind;
     incoming.last = issue.last;
     incoming.offset = issue.offset[5:0];
-    incoming.short_offset = issue.kind == KIND_NEAR && issue.offset < 15'd64;
+    incoming.short_offset = issue.kind == KIND_NEAR && issue.offset < 15'd64 && issue.offset > 15'd4;
     incoming.step_offset = issue.kind == KIND_NEAR && issue.offset < 15'd32;
+    incoming.pattern_offset = issue.kind == KIND_NEAR && issue.offset <= 15'd4;
     incoming.set0 = issue.set0;
     incoming.set1 = issue.set0 + 5'd1;
     incoming.way0 = issue.way0;
@@ -251,7 +254,7 @@ module fhc_copy
   logic        row_carry;
   logic [4:0]  fill;
   logic [11:0] lit_position;
-  logic        frame_literals;
+  logic        frame_has_literals;
   logic        lit_started;
   logic        copy_started;
   logic        preread_done;
@@ -297,12 +300,13 @@ module fhc_copy
     end
   end
 
-  // Plan: the head's match slice. A short offset starts with a step of the
-  // offset itself and doubles it as the repeated bytes build up.
+  // Plan: the head's match slice. An offset of 5 to 63 starts with a step of
+  // the offset itself and doubles it as the repeated bytes build up.
   logic       near_copy;
   logic       far_copy;
   logic       zero_copy;
   logic       ring_copy;
+  logic       pattern_copy;
   logic [5:0] step_now;
   logic [5:0] region_now;
   logic       step_open;
@@ -316,7 +320,8 @@ module fhc_copy
   logic       copy_end_full;
   logic       copy_leaves_room;
 
-  assign near_copy = head.kind == KIND_NEAR && !head.short_offset;
+  assign near_copy = head.kind == KIND_NEAR && !head.short_offset && !head.pattern_offset;
+  assign pattern_copy = head.pattern_offset;
   assign far_copy = head.kind == KIND_FAR;
   assign zero_copy = head.kind == KIND_ZERO;
   assign ring_copy = near_copy || far_copy;
@@ -375,6 +380,37 @@ module fhc_copy
   assign read_low = copy_started ? copy_amount[4:0] == 5'd0 : head.read_low && !preread_done;
   assign read_high = copy_started ? later_high : head.read_high;
 
+  // Plan: pattern phase. An offset of 1 to 4 copies every row from a pattern
+  // window whose byte i is pattern byte i mod O, rotated by the phase
+  // (32 r - s) mod O of row r of a match that starts at byte s.
+  logic [1:0] start_phase;
+  logic [1:0] phase_now;
+  logic [1:0] phase_next;
+  logic [1:0] phase;
+
+  always_comb begin
+    case (head.offset[2:0])
+      3'd2: start_phase = {1'b0, head.match_first_start[0]};
+      3'd3: start_phase = 2'((6'd33 - {1'b0, head.match_first_start}) % 6'd3);
+      3'd4: start_phase = 2'd0 - head.match_first_start[1:0];
+      default: start_phase = 2'd0;
+    endcase
+  end
+
+  assign phase_now = copy_started ? phase : start_phase;
+
+  always_comb begin
+    if (head.offset[2:0] == 3'd3) begin
+      case (phase_now)
+        2'd0: phase_next = 2'd2;
+        2'd1: phase_next = 2'd0;
+        default: phase_next = 2'd1;
+      endcase
+    end else begin
+      phase_next = phase_now;
+    end
+  end
+
   // Plan: far rows 0 and 1 are line 0, rows 2 and 3 line 1
   logic [1:0] low_index;
   logic [1:0] high_index;
@@ -405,6 +441,7 @@ module fhc_copy
   // Slots for this row and the two rows still in the X and M stages,
   // counted as at least one, two or three free, which is shallower than a
   // sum of the flags
+  logic x_slice;
   logic x_complete;
   logic m_complete;
   logic free_one;
@@ -439,8 +476,16 @@ module fhc_copy
     endcase
   end
 
+  // The pattern is taken from the row registers in the X stage, so the
+  // first slice of an offset of 1 to 4 waits while the slice before it is
+  // still on its way to them.
+  logic pattern_wait;
+  logic copy_wait;
+
   assign go = head_valid && slots_ready;
   assign preread_wait = head.preread && !copy_started && !preread_done;
+  assign pattern_wait = head.pattern_offset && !copy_started && (x_slice || x_complete);
+  assign copy_wait = preread_wait || pattern_wait;
   assign copy_after_lit = head_match && lit_fits_head && lit_end_head != 6'd32 && !head.step_offset;
   assign next_lit_ready = !second.lit_first_new_row || lit_available;
 
@@ -461,11 +506,11 @@ module fhc_copy
       preread_go = lit_go && copy_after_lit && preread_wait;
       head_done = lit_go && lit_fits_head && (!head_match || (copy_go && copy_fits));
     end else if (go && head_match) begin
-      copy_go = !preread_wait;
+      copy_go = !copy_wait;
       preread_go = preread_wait;
-      lit_go = !preread_wait && lit_after_copy;
+      lit_go = !copy_wait && lit_after_copy;
       lit_from_next = lit_go;
-      head_done = !preread_wait && copy_fits;
+      head_done = !copy_wait && copy_fits;
     end else if (go) begin
       head_done = 1'b1;
     end
@@ -641,7 +686,7 @@ module fhc_copy
       row_carry <= 1'b0;
       fill <= '0;
       lit_position <= '0;
-      frame_literals <= 1'b0;
+      frame_has_literals <= 1'b0;
       lit_started <= 1'b0;
       copy_started <= 1'b0;
       preread_done <= 1'b0;
@@ -662,9 +707,9 @@ module fhc_copy
       end
       lit_position <= close ? lit_rounded : lit_after;
       if (close) begin
-        frame_literals <= 1'b0;
+        frame_has_literals <= 1'b0;
       end else if (lit_go) begin
-        frame_literals <= 1'b1;
+        frame_has_literals <= 1'b1;
       end
       if (pop) begin
         lit_started <= lit_from_next;
@@ -689,6 +734,7 @@ module fhc_copy
       copy_low_row <= low_row + 10'd1;
       copy_window <= window + 7'd32;
       region <= region_next;
+      phase <= phase_next;
       if (step_open && region_next >= {step_now[4:0], 1'b0}) begin
         step <= {step_now[4:0], 1'b0};
       end else begin
@@ -731,7 +777,6 @@ module fhc_copy
   assign copy_far_busy = far_count != '0;
 
   // X stage control
-  logic       x_slice;
   logic       x_close;
   logic       x_hold;
   logic       x_open_done;
@@ -758,6 +803,9 @@ module fhc_copy
   logic [1:0] x_odd_way;
   logic       x_lit_load;
   logic       x_lit_odd;
+  logic       x_pattern_load;
+  logic [4:0] x_pattern_start;
+  logic [2:0] x_pattern_offset;
   logic       x_frame_check;
   logic [4:0] x_lit_end_byte;
 
@@ -770,6 +818,7 @@ module fhc_copy
       x_even_load <= 1'b0;
       x_odd_load <= 1'b0;
       x_lit_load <= 1'b0;
+      x_pattern_load <= 1'b0;
     end else begin
       x_slice <= lit_go || copy_go;
       x_complete <= complete;
@@ -778,6 +827,7 @@ module fhc_copy
       x_even_load <= even_load;
       x_odd_load <= odd_load;
       x_lit_load <= lit_read;
+      x_pattern_load <= copy_go && pattern_copy && !copy_started;
     end
   end
 
@@ -794,8 +844,14 @@ module fhc_copy
     x_copy_on <= copy_go && !zero_copy;
     x_copy_start <= copy_start;
     x_copy_end <= copy_end;
-    x_copy_ring <= near_copy || far_copy;
-    x_copy_amount <= near_copy || far_copy ? copy_amount : {1'b0, 5'(6'd0 - step_now)};
+    x_copy_ring <= ring_copy || pattern_copy;
+    if (ring_copy) begin
+      x_copy_amount <= copy_amount;
+    end else if (pattern_copy) begin
+      x_copy_amount <= {4'b0000, phase_now};
+    end else begin
+      x_copy_amount <= {1'b0, 5'(6'd0 - step_now)};
+    end
     x_copy_low_back <= step_now > 6'd32;
     x_copy_high_current <= !step_now[5];
     x_even_near <= near_copy;
@@ -803,8 +859,33 @@ module fhc_copy
     x_odd_near <= near_copy;
     x_odd_way <= odd_way;
     x_lit_odd <= lit_position[4:0] == 5'd0 ? lit_position[5] : !lit_position[5];
-    x_frame_check <= frame_literals || lit_go;
+    x_frame_check <= frame_has_literals || lit_go;
     x_lit_end_byte <= lit_after[4:0];
+    x_pattern_start <= copy_start[4:0];
+    x_pattern_offset <= head.offset[2:0];
+  end
+
+  // X stage: pattern window of an offset of 1 to 4, from the four bytes
+  // before the match start in the row registers. The rotate amount is below
+  // 4, so only the window's first 35 bytes are ever read.
+  logic [255:0] current;
+  logic [255:0] previous;
+  logic [279:0] tail_window;
+  logic [31:0]  pattern_tail;
+  logic [279:0] pattern_window;
+
+  assign tail_window = {current[247:0], previous[255:224]};
+  assign pattern_tail = 32'(tail_window >> {x_pattern_start, 3'b000});
+
+  always_comb begin
+    for (int i = 0; i < 35; i++) begin
+      case (x_pattern_offset)
+        3'd1: pattern_window[8*i +: 8] = pattern_tail[8*3 +: 8];
+        3'd2: pattern_window[8*i +: 8] = pattern_tail[8*(2 + i % 2) +: 8];
+        3'd3: pattern_window[8*i +: 8] = pattern_tail[8*(1 + i % 3) +: 8];
+        default: pattern_window[8*i +: 8] = pattern_tail[8*(i % 4) +: 8];
+      endcase
+    end
   end
 
   // X stage: source rows by parity, literal rows by parity
@@ -814,6 +895,10 @@ module fhc_copy
   logic [255:0] lit_odd;
 
   always_ff @(posedge clk) begin
+    if (x_pattern_load) begin
+      source_even <= pattern_window[255:0];
+      source_odd[23:0] <= pattern_window[279:256];
+    end
     if (x_even_load) begin
       source_even <= x_even_near ? near_even_data : cache_data[256*x_even_way +: 256];
     end
@@ -910,9 +995,7 @@ module fhc_copy
   end
 
   // M stage: the row being built and the two rows finished before it.
-  // Offsets under 64 read them through the rotator in a one-cycle loop.
-  logic [255:0] current;
-  logic [255:0] previous;
+  // Offsets of 5 to 63 read them through the rotator in a one-cycle loop.
   logic [255:0] previous_back;
   logic [255:0] lit_low;
   logic [255:0] lit_high;

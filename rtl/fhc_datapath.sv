@@ -42,13 +42,6 @@ module fhc_datapath
   input  logic [511:0] fill_data,
   output logic         fill_done,
 
-  // The literal count is checked against the frame ends of the issued
-  // descriptors, which carry the same totals, so these are not used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         frame_valid,
-  input  logic [31:0]  frame_literals,
-  /* verilator lint_on UNUSEDSIGNAL */
-
   // events and status
   output logic         event_beat,
   output logic         error_literal,

@@ -65,10 +65,6 @@ module fhc_scan
   input  logic         rob_room,
   input  logic         rob_empty,
 
-  // frame literal totals
-  output logic         frame_valid,
-  output logic [31:0]  frame_literals,
-
   // events
   output logic         event_sequence,
   output logic         event_lookup,
@@ -158,9 +154,6 @@ module fhc_scan
   logic [4:0]  pending_set0_q;
 
   // frames, drain and events
-  logic [31:0] frame_sum_q;
-  logic        frame_valid_q;
-  logic [31:0] frame_literals_q;
   logic        flush_pending_q;
   logic        restart_pending_q;
   logic        flush_pending_next;
@@ -446,28 +439,6 @@ module fhc_scan
   end
 
   assign descriptor_valid = s3_valid_q && s3_q.completes;
-
-  // literal total of each frame
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_sum_q <= '0;
-      frame_valid_q <= 1'b0;
-      frame_literals_q <= '0;
-    end else begin
-      frame_valid_q <= emit && !started_q && head.last;
-      if (emit && !started_q) begin
-        if (head.last) begin
-          frame_literals_q <= frame_sum_q + 32'(head.lit_len);
-          frame_sum_q <= '0;
-        end else begin
-          frame_sum_q <= frame_sum_q + 32'(head.lit_len);
-        end
-      end
-    end
-  end
-
-  assign frame_valid = frame_valid_q;
-  assign frame_literals = frame_literals_q;
 
   // Drain. The cache is cleared once nothing is left in the scan, the ROB,
   // the copy unit or the line table for two cycles in a row; the second cycle
