@@ -1,3 +1,106 @@
-# Routing stage: not written yet
-puts stderr "route: the stage is not written yet"
-exit 1
+# Routing: global route with timing repair and antenna repair on its
+# parasitics (ROUTE_STEP global), then detailed route (ROUTE_STEP detail)
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set out_dir $build_dir/route
+file mkdir $out_dir
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+if {$step eq "global"} {
+  read_db $build_dir/cts/$design.odb
+} else {
+  read_db $out_dir/global.odb
+}
+read_libraries
+set ::clock_tree_built 1
+read_constraints flow
+set_parasitics
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use $place_dont_use]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+if {$step eq "global"} {
+  # The keep-out must stay free of wires below M5: each of M1 to M4 needs an
+  # obstruction over the whole placement blockage
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    error "expected the keep-out as the only placement blockage, found [llength $blockages]"
+  }
+  set keepout [[lindex $blockages 0] getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer
+          && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
+          && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      error "no $layer obstruction covers the keep-out"
+    }
+  }
+  puts "Keep-out obstructed on M1 to M4"
+
+  # global route
+  set_global_routing_layer_adjustment M2-M7 0.25
+  # ROUTE_CONGESTION=allow lets a first pass go on with overflow
+  set congestion {}
+  if {[info exists ::env(ROUTE_CONGESTION)] && $::env(ROUTE_CONGESTION) eq "allow"} {
+    set congestion -allow_congestion
+  }
+  global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 -verbose {*}$congestion
+  estimate_parasitics -global_routing
+  puts "After global route"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
+  # repair on the global routes, and the moved cells routed again
+  repair_design
+  repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations
+
+  # Hold into cfg_clk registers is left out, as in the clock tree stage,
+  # since both corners in one session overstate it
+  set_false_path -hold -to [get_clocks cfg_clk]
+  repair_timing -hold -hold_margin 10
+  unset_path_exceptions -hold -to [get_clocks cfg_clk]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+  check_placement -verbose
+
+  # ASAP7 has no antenna rules in its LEF, so this normally finds nothing
+  repair_antennas
+  check_placement -verbose
+  global_connect
+
+  estimate_parasitics -global_routing
+  puts "After repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/global_paths.rpt
+  report_checks -path_delay min -corner FF -group_path_count 5 > $out_dir/global_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/global_electrical.rpt
+  report_design_area
+  write_db $out_dir/global.odb
+  exit
+}
+
+# detailed route; ROUTE_ITERATIONS caps the router's repair passes, to bound
+# the time of a first pass
+set iterations {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $out_dir/drc.rpt \
+  -drc_report_iter_step 10 -verbose 1 {*}$iterations
+check_antennas -report_file $out_dir/antennas.rpt
+report_design_area
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def

@@ -16,12 +16,25 @@ place-3   d6a11cc (ROB_DEPTH 64)   detailed placement              -115      -20
 place-4   b78d2e6 (ROB_DEPTH 64)   detailed placement, SLVT swap   -52.8     -3.6       not run  not run   n/a    106,508      28,732
 place-5   0083182 (ROB_DEPTH 64)   detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
 place-6   473fb70 (ROB_DEPTH 64)   detailed placement              -0.09     -0.0001    not run  not run   n/a    102,125      28,348
+place-7   03d2f9e (ROB_DEPTH 64)   detailed placement              -7.47     -0.026     not run  not run   n/a    104,329      28,577
+cts-1     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped            -337      -215       -692     not run   n/a    n/a          n/a
+cts-2     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped in repair  -234      -211       -365     not run   n/a    n/a          n/a
+cts-3     b78d2e6 (ROB_DEPTH 64)   clock tree, script failed      n/a       n/a        n/a      not run   n/a    n/a          n/a
+cts-4     b78d2e6 (ROB_DEPTH 64)   repair, legalization failed    -201      n/a        -73      not run   n/a    n/a          n/a
+cts-5     0083182 (ROB_DEPTH 64)   clock tree and repair          -344      -119       -242     not run   n/a    127,199      30,639
+route-1   0083182 (ROB_DEPTH 64)   global route, overflow         n/a       n/a        n/a      216,203   n/a    127,199      30,639
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
 database (with port buffers and repair buffers) for the others. Area is the
 synthesized cell and macro area for place-1 and the placed design area for
 the others.
+
+From cts-1 on, slack is taken with propagated clocks after the tree, setup
+at SS and hold at FF with both corners in one session. That session
+overstates hold into ``cfg_clk`` registers (cts-2), so the hold figures of
+cts-1, cts-2 and cts-5 are not sign-off figures. The route-1 figures are
+those of its global route, since the detailed route was stopped.
 
 The records:
 
@@ -30,3 +43,13 @@ The records:
 * ``place-4.rst``: SLVT swap on failing paths, -52.8 ps.
 * ``place-5.rst``: logic depth removed in the RTL, -7.6 ps.
 * ``place-6.rst``: counters with registered carries, -0.09 ps.
+* ``place-7.rst``: the frozen RTL with the short-offset replicator, -7.47 ps.
+* ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the
+  register clock gate.
+* ``cts-2.rst``: that chain shortened; the fast-corner hold of ``cfg_clk``
+  overstated in one session, and the macros' clock.
+* ``cts-4.rst``: delay chains shortened by script, 17,327 hold buffers,
+  legalization failed.
+* ``cts-5.rst``: the tree on place-5, -344 ps after legalization.
+* ``route-1.rst``: global route overflow in the line-cache block, detailed
+  route stopped.
