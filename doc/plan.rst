@@ -11,6 +11,11 @@ writer keeps in DRAM, through an 8 KiB, 4-way line cache that is filled over a
 fakeram macros, about 50,000 cells, and a 0.9375 ns (1.067 GHz) core clock.
 The ports and registers are specified in ``doc/interface.rst``.
 
+The RTL is frozen at commit 03d2f9e, with 92,279 synthesized cells, and the
+outline is fixed from it at 285.12 x 190.08 um (see Floorplan). A later
+change to the RTL needs a reason from a report, a review finding or a
+failing test, and is recorded with that reason.
+
 Data flow
 ---------
 
@@ -871,31 +876,34 @@ Check              Deliberate faults (script option)
 Floorplan
 ---------
 
-The outline is derived from the synthesized area on every run until RTL
-freeze, and ``flow/floorplan.tcl`` prints the derivation. The die is a 3:2
+The outline was derived from the synthesized area on every run until RTL
+freeze, and ``flow/floorplan.tcl`` still prints the derivation. At the freeze
+the derived outline of the frozen netlist was written into
+``flow/settings.tcl`` (``frozen_die``), and later netlists keep it. The die is a 3:2
 rectangle, the core sits 2.16 um (eight rows) inside it, and the core is
 sized so that macros, standard cells, the growth from plain to scan flops and
 the taps fill 52% of it. With a core area A and margin m, a die of height H
 and width 1.5 H gives (1.5 H - 2 m)(H - 2 m) = A, so
 H = (5 m + sqrt(m\ :sup:`2` + 6 A)) / 3. The core height is then rounded up to
-whole pairs of rows and the width to whole sites. For the current RTL:
+whole pairs of rows and the width to whole sites. For the frozen RTL:
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 14 macros (LEF outlines)                    13,102
-Standard cells as synthesized               12,710
-Scan flops over plain flops (17,620 flops)  1,284
-Taps and end caps (estimate)                154
-Core at 52% utilization                     52,405
+Standard cells as synthesized               12,473
+Scan flops over plain flops (17,630 flops)  1,285
+Taps and end caps (estimate)                153
+Core at 52% utilization                     51,949
 ==========================================  ==========
 
-This gives a die of 285.93 x 190.62 um and a core of 281.61 x 186.30 um
-(690 rows). The floorplan reaches 51.9%, the rounding taking the rest.
+This gives a die of 285.12 x 190.08 um (54,196 um\ :sup:`2`) and a core of
+280.80 x 185.76 um (688 rows). The floorplan reaches 51.8% with the
+estimated taps, the rounding taking the rest.
 
 The keep-out for the thermal and process monitor is centred at 40% of the
 width and 60% of the height, which on a 3:2 die is the same figure,
-114.372 um, in both directions. It covers x and y from 104.372 to 124.372 um.
+114.048 um, in both directions. It covers x and y from 104.048 to 124.048 um.
 It has a hard placement blockage, routing obstructions on M1 to M4, and rows
 cut at its edges, so that no tap or end cap lands inside and the M1 and M2
 rails stop at it. Straps on M5 and above cross it.
@@ -912,14 +920,14 @@ also keeps rows, taps and cells off the other three edges.
 =================  ===========  ====  ==========  =======  ==================================================
 Group              Macro        Pins  Height um   Channel  Place (x, y in um)
 =================  ===========  ====  ==========  =======  ==================================================
-Line cache         64x256       521   46.8        15.23    2 x 2 in the north-east corner, x 201.0 to 282.7,
-                                                           y 88.9 to 182.5, west column MY
-Near history       256x128      267   84.0        5.89     two banks along the south edge, x 114.3 to 195.1,
+Line cache         64x256       521   46.8        15.23    2 x 2 in the north-east corner, x 200.2 to 281.9,
+                                                           y 88.4 to 182.0, west column MY
+Near history       256x128      267   84.0        5.89     two banks along the south edge, x 113.5 to 194.3,
                                                            y 3.3 to 87.3, each bank MY and R0
-Literal staging    128x64       210   33.6        9.50     2 x 2 west of the keep-out, x 68.6 to 94.9,
-                                                           y 80.8 to 148.0, centred on the keep-out in height
-Tags               32x46        100   11.2        12.64    pair in the north-west, x 60.2 to 85.0,
-                                                           y 171.4 to 182.6, under the AR pins
+Literal staging    128x64       210   33.6        9.50     2 x 2 west of the keep-out, x 68.3 to 94.5,
+                                                           y 80.4 to 147.6, centred on the keep-out in height
+Tags               32x46        100   11.2        12.64    pair in the north-west, x 60.0 to 84.8,
+                                                           y 170.8 to 182.0, under the AR pins
 =================  ===========  ====  ==========  =======  ==================================================
 
 The line-cache channel runs up to the north edge, under the R pins, so the
@@ -931,7 +939,7 @@ density gives 4.86 um (18 rows). The east column of the cache block leaves no
 room for port cells beside it, so ``wr_*`` shares the east edge below it with
 ``out_*``. Between the near history and the cache block is
 a channel as wide as a bank channel (5.89 um). The near history's tops clear
-the keep-out by 17.1 um, and the literal column clears it by one literal
+the keep-out by 16.8 um, and the literal column clears it by one literal
 channel (9.50 um). The rotator, merge and write queue get the band between
 the keep-out and the cache block, above the near history.
 
@@ -941,19 +949,19 @@ Horizontal edges use M5 and vertical edges alternate M4 and M6.
 ======  ======================================  ====  ========  ==========
 Edge    Ports                                   Pins  Span um   um per pin
 ======  ======================================  ====  ========  ==========
-West    ``lit_*``, beside the literal column    291   148.0     0.51
-West    ``seq_*``, above it                     75    38.3      0.51
-East    ``out_*``, under the cache block        291   78.2      0.27
-East    ``wr_*``, above ``out_*``                32    8.6       0.27
+West    ``lit_*``, beside the literal column    291   147.7     0.51
+West    ``seq_*``, above it                     75    38.1      0.51
+East    ``out_*``, under the cache block        291   77.7      0.27
+East    ``wr_*``, above ``out_*``                32    8.5       0.27
 North   ``m_axi_r*``, over the cache block      524   81.7      0.16
 North   ``m_axi_ar*``, over the tags            62    50.0      0.81
-South   ``s_axil_*``                            98    92.1      0.94
+South   ``s_axil_*``                            98    91.3      0.93
 South   clock, resets, phase and scan           37    20.0      0.54
 ======  ======================================  ====  ========  ==========
 
 The north edge is the tightest: 524 pins over the cache block at 0.156 um, a
-little over three M5 tracks (0.048 um) a pin. The edges are 285.9 um (north
-and south) and 190.6 um (east and west) long, so every group has room to
+little over three M5 tracks (0.048 um) a pin. The edges are 285.1 um (north
+and south) and 190.1 um (east and west) long, so every group has room to
 spread if the outline shrinks.
 
 The grid has M1 and M2 rails on the rows, straps on M5 (0.12 um every
@@ -968,7 +976,7 @@ Every flop becomes a scan flop (SDFH) before placement, and the synthesized
 clock gates take ``scan_en`` on their test enable. After global placement
 the flops are cut by x into 16 strips of equal count, and each chain runs up
 the west half of its strip and down the east half, so that it starts and ends
-near the scan ports on the south edge. With 17,620 flops the chains are 1,101
+near the scan ports on the south edge. With 17,630 flops the chains are 1,101
 or 1,102 long.
 
 Clocks and constraints

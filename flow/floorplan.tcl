@@ -75,6 +75,14 @@ set die_height [expr {$core_height + 2 * $m}]
 set core_width [expr {ceil(($aspect_ratio * $die_height - 2 * $m) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
 
+puts [format "  derived die %.3f x %.3f um" $die_width $die_height]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $m}]
+  set core_height [expr {$die_height - 2 * $m}]
+  puts [format "  frozen die %.3f x %.3f um" $die_width $die_height]
+}
+
 puts "Outline derivation"
 puts [format "  macros %.0f um2, cells %.0f um2 with %d flops, scan growth %.0f um2, taps %.0f um2 (%.0f)" \
   $macro_area $cell_area $flops $scan_growth $tap_area $taps]

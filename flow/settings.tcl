@@ -72,6 +72,10 @@ set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16
 set keepout_size 20.0
+
+# Outline frozen with the RTL. floorplan.tcl derived it from the frozen
+# netlist at 52% in 3:2, and later netlists keep it.
+set frozen_die {285.120 190.080}
 set keepout_x_fraction 0.40
 set keepout_y_fraction 0.60
 set row_height 0.27

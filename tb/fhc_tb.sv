@@ -383,6 +383,11 @@ module fhc_tb;
   logic [31:0]     out_keep_held = '0;
   logic            out_last_held = 1'b0;
 
+  // cycle in which the beat of timed_row is taken, for the latency probes
+  bit              timed_armed = 1'b0;
+  bit [26:0]       timed_row = '0;
+  longint unsigned timed_cycle = 0;
+
   function automatic void take_beat();
     output_beat_t expected;
     bit [31:0] position;
@@ -430,6 +435,10 @@ module fhc_tb;
       void'(far_active.pop_front());
     if (beat_log)
       beat_cycles.push_back(cycle);
+    if (timed_armed && expected.row == timed_row) begin
+      timed_cycle = cycle;
+      timed_armed = 1'b0;
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -1305,29 +1314,76 @@ module fhc_tb;
     return {source[31:6], 6'd0};
   endfunction
 
-  // one-sequence frame of L = 0 whose first beat is timed from acceptance
+  // One-sequence frame of L = 0, timed from the edge that accepts it to the
+  // edge that takes the beat with its first match byte. The match may start
+  // inside a row that an earlier sequence of the frame left open.
   task automatic probe_latency(int unsigned match_length, bit [31:0] source, output int latency);
-    longint unsigned beats_before;
     longint unsigned fetches_before;
+    bit [31:0] offset;
     int guard;
     wait_idle();
-    wait_not_busy();
-    beats_before = out_beats_total;
+    if (model.position[4:0] == 5'd0)
+      wait_not_busy();
     fetches_before = fetches_total;
-    if (model.position[4:0] != 5'd0)
-      fail("latency probe does not start on a row");
-    void'(add_sequence(0, match_length, model.position - source, 1));
+    offset = model.position - source;
+    if (match_length + model.position[4:0] < 32)
+      fail($sformatf("latency probe of %0d bytes does not fill its first row", match_length));
+    if (!model.match_known(0, 20'(match_length), offset))
+      fail($sformatf("latency probe at offset %0d copies bytes the model does not define", offset));
+    timed_row = model.position[31:5];
+    timed_armed = 1'b1;
+    void'(add_sequence(0, match_length, offset, 1));
     guard = 0;
-    while (out_beats_total == beats_before) begin
+    while (timed_armed) begin
       @(negedge clk);
       guard++;
       if (guard > 2000)
-        fail("latency probe produced no beat");
+        fail($sformatf("latency probe at offset %0d produced no beat", offset));
     end
-    latency = int'(last_beat_cycle - last_accept_cycle);
+    latency = int'(timed_cycle - last_accept_cycle);
     wait_idle();
-    if (model.position - source > NEAR_LIMIT && fetches_total != fetches_before)
-      fail($sformatf("far hit at source %08h read its line again", source));
+    if (fetches_total != fetches_before) begin
+      if (offset > NEAR_LIMIT)
+        fail($sformatf("far hit at source %08h read its line again", source));
+      else
+        fail($sformatf("near copy at offset %0d issued a line read", offset));
+    end
+  endtask
+
+  // Near latency over every offset below 64 and some larger ones, each with
+  // the match starting at several bytes of its row. Each probe follows a
+  // frame of two literal rows, so that small offsets copy fresh bytes. A
+  // copy of those rows into the next frame then leaves its last row open at
+  // the start byte, and its first row at the port shows that it went through.
+  task automatic near_latency_sweep(output int worst, output bit [31:0] worst_offset,
+                                    output int unsigned worst_start);
+    int unsigned starts [$];
+    bit [31:0] offsets [$];
+    int latency;
+    string line;
+    starts = '{0, 1, 13, 31};
+    for (int unsigned offset = 1; offset < 64; offset++)
+      offsets.push_back(offset);
+    offsets = {offsets, 64, 100, 1000, 4096, NEAR_LIMIT};
+    worst = -1;
+    worst_offset = '0;
+    worst_start = 0;
+    foreach (offsets[i]) begin
+      line = "";
+      foreach (starts[j]) begin
+        void'(add_sequence(64, 0, 0, 1));
+        if (starts[j] != 0)
+          void'(add_sequence(0, 32 + starts[j], 64, 0));
+        probe_latency(64 - starts[j], model.position - offsets[i], latency);
+        line = {line, $sformatf(" %0d", latency)};
+        if (latency > worst) begin
+          worst = latency;
+          worst_offset = offsets[i];
+          worst_start = starts[j];
+        end
+      end
+      $display("near offset %0d, match from row bytes 0, 1, 13 and 31:%s cycles", offsets[i], line);
+    end
   endtask
 
   // Makes the lines of the far-hit cases resident: after a flush each line
@@ -1402,8 +1458,9 @@ module fhc_tb;
     longint unsigned total;
     real near_rate;
     real far_rate;
-    int latency;
     int near_latency;
+    bit [31:0] near_offset;
+    int unsigned near_start;
     int far_latency;
     bit [31:0] commit_waits;
     string misses;
@@ -1443,13 +1500,10 @@ module fhc_tb;
     wait_idle();
 
     // latencies
-    probe_latency(64, model.position - 40, latency);
-    near_latency = latency;
-    probe_latency(64, model.position - 5000, latency);
-    near_latency = (latency > near_latency) ? latency : near_latency;
-    probe_latency(64, model.position - NEAR_LIMIT, latency);
-    near_latency = (latency > near_latency) ? latency : near_latency;
+    near_latency_sweep(near_latency, near_offset, near_start);
     far_hit_latency(far_latency);
+    $display("near copy latency at most %0d cycles, first reached at offset %0d with the match from row byte %0d",
+             near_latency, near_offset, near_start);
     $display("FIGURE near_latency_cycles %0d", near_latency);
     $display("FIGURE far_hit_latency_cycles %0d", far_latency);
 
@@ -1469,7 +1523,8 @@ module fhc_tb;
     if (far_rate < 8.0)
       misses = {misses, $sformatf("; far workload at %0.2f bytes a cycle, specified at least 8", far_rate)};
     if (near_latency > 9)
-      misses = {misses, $sformatf("; near copy latency %0d cycles, specified at most 9", near_latency)};
+      misses = {misses, $sformatf("; near copy latency %0d cycles at offset %0d from row byte %0d, specified at most 9",
+                                  near_latency, near_offset, near_start)};
     if (far_latency > 9)
       misses = {misses, $sformatf("; far hit latency %0d cycles, specified at most 9", far_latency)};
     if (misses.len() > 0)
