@@ -1,31 +1,68 @@
-# Clock tree: one tree for clk with the macros on the register leaves, then
-# port budgets from the built tree and setup and hold repair at SS and FF
+# Clock tree, port budgets from the built tree, then setup and hold repair
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 set out_dir $build_dir/cts
 file mkdir $out_dir
-# CTS_FROM=tree starts from the tree of an earlier run, before repair
-set from_tree [expr {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) eq "tree"}]
-if {$from_tree} {
-  read_db $out_dir/tree.odb
-  set ::clock_tree_built 1
+
+# The stage runs in three sessions. Hold is repaired again with the fast
+# corner alone, because with both corners loaded the generated cfg_clk takes
+# the slow corner's latency up to its gate into fast-corner checks. The last
+# session times the slow corner alone.
+set step tree
+if {[info exists ::env(CTS_STEP)]} {
+  set step $::env(CTS_STEP)
+}
+if {$step eq "hold"} {
+  set corners {FF}
+} elseif {$step eq "check"} {
+  set corners {SS}
+}
+
+proc run_step {name} {
+  set ::env(CTS_STEP) $name
+  exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit [info script] >@ stdout 2>@ stderr
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc reports {} {
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+if {$step eq "hold"} {
+  read_db $out_dir/setup.odb
+} elseif {$step eq "check"} {
+  read_db $out_dir/hold.odb
 } else {
   read_db $build_dir/place/$design.odb
 }
 read_libraries
-read_constraints flow
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $dont_use $place_dont_use]
-
-set block [ord::get_db_block]
-if {$from_tree} {
-  set_propagated_clock [all_clocks]
+if {$step ne "tree"} {
   estimate_parasitics -placement
+  set ::clock_tree_built 1
 }
+read_constraints flow
+set_dont_use [concat $dont_use $place_dont_use]
+set block [ord::get_db_block]
 
-if {!$from_tree} {
+if {$step eq "tree"} {
   # The tree builder puts macros on a tree of their own, which clocked them
   # well before the flops. Their clock pins are taken off before the tree and
   # joined to the register tree after it.
@@ -45,24 +82,120 @@ if {!$from_tree} {
   }
   puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
 
+  # Clock gates are copied until each drives at most 16 registers whose box
+  # measures at most 30 um in width plus height, and each copy is placed
+  # among its registers and drives them without a tree. The tree builder otherwise grows a tree below every gate
+  # and balances it with chains of delay buffers, which left the registers
+  # spread over 280 ps and the gates 190 ps ahead of them.
+  proc split_group {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+      lappend xs [lindex $point 1]
+      lappend ys [lindex $point 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $points] < 2 || ([llength $points] <= $::gate_registers && $width + $height <= $::gate_span)} {
+      return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]]
+  }
+
+  proc copy_gates {clock_net} {
+    set copies 0
+    set gates 0
+    set candidates {}
+    foreach iterm [$clock_net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend candidates [$iterm getInst]
+      }
+    }
+    foreach gate $candidates {
+      # A gate that drives other gates stays single. That is the gate of
+      # cfg_clk, on whose output the clock is defined.
+      set output [[$gate findITerm GCLK] getNet]
+      set points {}
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          set points {}
+          break
+        }
+        lassign [$load getAvgXY] found x y
+        lappend points [list $load $x $y]
+      }
+      if {![llength $points]} {
+        continue
+      }
+      incr gates
+      set index 0
+      foreach group [split_group $points] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+          incr sum_x [lindex $point 1]
+          incr sum_y [lindex $point 2]
+        }
+        set master ICGx5_ASAP7_75t_L
+        if {[llength $group] <= 8} {
+          set master ICGx3_ASAP7_75t_L
+        }
+        set master [[ord::get_db] findMaster $master]
+        if {$index == 0} {
+          $gate swapMaster $master
+          set copy $gate
+        } else {
+          set name "[$gate getName]_copy_$index"
+          set copy [odb::dbInst_create $::block $master $name]
+          foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $::block ${name}_clock]
+          $net setSigType CLOCK
+          [$copy findITerm GCLK] connect $net
+          foreach point $group {
+            set load [lindex $point 0]
+            $load disconnect
+            $load connect $net
+          }
+          incr copies
+        }
+        $copy setLocation [expr {$sum_x / [llength $group] - 500}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr index
+      }
+    }
+    puts "Clock gates on [$clock_net getName]: $gates, $copies copies added"
+  }
+
+  set gate_registers 16
+  set gate_span [ord::microns_to_dbu 30]
+  set register_clock [[[$block findInst u_cfg_gate.u_icg] findITerm GCLK] getNet]
+  copy_gates [$block findNet clk]
+  copy_gates $register_clock
+  global_connect
+  detailed_placement
+
+  # The tree covers the two clock roots only, so the gates' own nets get no
+  # tree. Without -no_insertion_delay the tree builder puts the gates on a
+  # tree of their own and balances it with long chains of delay buffers.
   # The tree builder finds no layout for its dummy loads (CTS-0118) with the
-  # slow and fast Liberty both loaded, so it builds the tree without them
+  # slow and fast Liberty both loaded, so it builds the tree without them.
   set clock_buffer BUFx12_ASAP7_75t_L
   repair_clock_inverters
   clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -clk_nets [list clk [$register_clock getName]] -no_insertion_delay \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-  proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return $iterm
-      }
-    }
-    return NULL
-  }
-
-  # Nets below a net, through the tree's buffers, that clock flops. The net
-  # had only clock pins before the tree, so every buffer on it is the tree's.
+  # Nets below a net, through the tree's buffers, that clock flops
   proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -131,7 +264,128 @@ if {!$from_tree} {
     puts [format "  %s/%s on %s, a twin of %s %.1f um away" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $name [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
   }
+
+  # A leaf of the tree clocks clock gates and registers side by side, and
+  # the registers behind a gate come one gate delay later. The registers and
+  # macros on each leaf therefore get a buffer of their own, which matches
+  # that delay.
+  set leaf_drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend leaf_drivers $inst
+    }
+  }
+  set delay_buffers 0
+  foreach driver $leaf_drivers {
+    set net [[$driver findITerm Y] getNet]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([$iterm isClocked] && ![string match ICG* [$master getName]])} {
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set name clock_delay_[incr delay_buffers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Added $delay_buffers leaf delay buffers"
   global_connect
+  estimate_parasitics -placement
+
+  # The registers of cfg_clk sit behind its gate and a tree of their own, so
+  # they came about 90 ps after those of clk. The gate takes its clock from
+  # the net higher in the tree of clk that lines them up best. Arrivals are
+  # read at their latest, since with both corners loaded the early arrivals
+  # of cfg_clk mix the corners.
+  proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+  }
+
+  set register_pins {}
+  set pending [list $register_clock]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$iterm isClocked] && ![$master isBlock]} {
+        lappend register_pins $iterm
+      }
+    }
+  }
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm isInputSignal] && [lsearch -exact $register_pins $iterm] < 0} {
+        lappend clock_pins $iterm
+      }
+    }
+  }
+  set late [expr {[mean_arrival $register_pins] - [mean_arrival $clock_pins]}]
+  set gate_clock [[$block findInst u_cfg_gate.u_icg] findITerm CLK]
+  set arrival [get_property [get_pins u_cfg_gate.u_icg/CLK] arrival_max_rise]
+  set best [$gate_clock getNet]
+  set best_error [expr {abs($late)}]
+  set net $best
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set above [driver_of $net]
+    if {$above eq "NULL"} {
+      break
+    }
+    set earlier [expr {$arrival - [get_property [get_pins [pin_name $above]] arrival_max_rise]}]
+    if {abs($late - $earlier) < $best_error} {
+      set best $net
+      set best_error [expr {abs($late - $earlier)}]
+    }
+  }
+  puts [format "Registers of cfg_clk %.1f ps after those of clk, its gate now on %s" $late [$best getName]]
+  if {$best ne [$gate_clock getNet]} {
+    $gate_clock disconnect
+    $gate_clock connect $best
+  }
 
   # Port budgets count from the mean arrival at the registers once the tree
   # exists, so the constraints are read again
@@ -139,167 +393,84 @@ if {!$from_tree} {
   read_constraints flow
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-
-  # The tree builder balances the branches below clock gates with chains of
-  # delay buffers, and overshoots: the registers behind the ungated branch
-  # came about 150 ps after the gated ones, and those of cfg_clk 340 ps. The
-  # chain whose registers arrive latest against the mean of all registers is
-  # shortened, in up to four rounds, while a chain is over half a buffer late.
-  # Buffers go from the chain's far end, so that the pins that move to another
-  # net never belong to a buffer that is removed later: the other order failed
-  # with a corrupted Tcl variable.
-  proc delay_chains {} {
-    set chains {}
-    foreach inst [$::block getInsts] {
-      if {![string match delaybuf_* [$inst getName]]} {
-        continue
-      }
-      set input [[$inst findITerm A] getNet]
-      set driver [driver_of $input]
-      if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]
-          && [llength [$input getITerms]] == 2} {
-        continue
-      }
-      set chain [list $inst]
-      while {1} {
-        set output [[[lindex $chain end] findITerm Y] getNet]
-        set loads [lsearch -all -inline -not -exact [$output getITerms] [[lindex $chain end] findITerm Y]]
-        if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-          break
-        }
-        lappend chain [[lindex $loads 0] getInst]
-      }
-      lappend chains $chain
-    }
-    return $chains
-  }
-
-  # Clock pins of the flops below a net, through buffers and clock gates,
-  # named as the timer names them
-  proc flops_below {net} {
-    set pins {}
-    set pending [list $net]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match {BUF*} [$master getName]] || [string match {ICG*} [$master getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
-            }
-          }
-        } elseif {[$iterm isClocked] && ![$master isBlock]} {
-          lappend pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-    return $pins
-  }
-
-  foreach round {1 2 3 4} {
-    set latency [dict create]
-    set total 0.0
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-      dict for {pin corners} $pins {
-        if {[dict exists $corners SS]} {
-          dict set latency [string map {\\ {}} [get_full_name $pin]] [dict get $corners SS]
-          set total [expr {$total + [dict get $corners SS]}]
-        }
-      }
-    }
-    set mean [expr {$total / [dict size $latency]}]
-
-    set worst ""
-    set worst_late 0
-    foreach chain [delay_chains] {
-      set sum 0.0
-      set count 0
-      foreach pin [flops_below [[[lindex $chain end] findITerm Y] getNet]] {
-        if {[dict exists $latency $pin]} {
-          set sum [expr {$sum + [dict get $latency $pin]}]
-          incr count
-        }
-      }
-      set first [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
-      set last [get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise]
-      set step [expr {($last - $first) / [llength $chain] * 1e-12}]
-      if {$count == 0} {
-        continue
-      }
-      set late [expr {$sum / $count - $mean}]
-      if {$late > $step / 2 && $late > $worst_late} {
-        set worst $chain
-        set worst_late $late
-        set worst_count [expr {min([llength $chain], int($late / $step + 0.5))}]
-      }
-    }
-    if {$worst eq ""} {
-      break
-    }
-    puts [format "Delay chain at %s: %d buffers, registers %.1f ps late, %d taken out" \
-      [[lindex $worst 0] getName] [llength $worst] [expr {$worst_late * 1e12}] $worst_count]
-    foreach buffer [lreverse [lrange $worst end-[expr {$worst_count - 1}] end]] {
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
-    estimate_parasitics -placement
-  }
   write_db $out_dir/tree.odb
+
+  puts "After the tree"
+  reports
+
+  # setup repair
+  repair_design
+  repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations
+
+  # Hold repair may use the delay cells, which the flow's list of cells
+  # otherwise bars. Hold paths that start or end at cfg_clk are left to the
+  # next session, which loads the fast corner alone.
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  set_false_path -hold -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks cfg_clk]
+  set hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -to [get_clocks cfg_clk]
+  unset_path_exceptions -hold -from [get_clocks cfg_clk]
+
+  # Hold buffers on the fill bus crowd the fetch unit's slot registers, and
+  # the default reach of legalization falls short there
+  detailed_placement -max_displacement {1500 300}
+
+  # Legalization moved cells up to 67 um there and cost 40 ps of setup, so
+  # a second round of repair follows on the legal placement
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations
+  set_false_path -hold -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks cfg_clk]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -to [get_clocks cfg_clk]
+  unset_path_exceptions -hold -from [get_clocks cfg_clk]
+  detailed_placement -max_displacement {1500 300}
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  puts "After setup and hold repair"
+  reports
+  write_db $out_dir/setup.odb
+
+  run_step hold
+  run_step check
+  exit
 }
 
-puts "After the tree"
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# repair, setup first, then hold at both corners
-repair_design
-repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations
-
-# With both corners in one session, the generated cfg_clk carries the slow
-# corner's latency up to its gate into fast-corner hold checks, which asks
-# for about 190 ps of hold buffers that a check of one corner at a time does
-# not. Hold repair leaves the paths into cfg_clk registers alone.
-set_false_path -hold -to [get_clocks cfg_clk]
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -to [get_clocks cfg_clk]
-write_db $out_dir/repaired.odb
-
-# About 17,000 hold buffers crowd the scan chains through the fetch unit's
-# slot registers, and the default reach of legalization fell short there
-detailed_placement -max_displacement {1500 300}
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# reports
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "After repair"
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+if {$step eq "hold"} {
+  puts "Fast corner alone, before hold repair"
+  reports
+  # Paths within clk were repaired in the first session, where setup at SS
+  # is in view, so only those that start or end at cfg_clk are left here
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+  set hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
+  detailed_placement -max_displacement {1500 300}
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  puts "Fast corner alone, after hold repair"
+  reports
+  report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/hold.rpt
+  write_db $out_dir/hold.odb
+  exit
+}
+
+# reports at the slow corner
+puts "Slow corner alone"
+reports
 report_clock_min_period
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/paths.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_design_area
-
 write_db $out_dir/$design.odb

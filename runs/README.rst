@@ -23,6 +23,7 @@ cts-3     b78d2e6 (ROB_DEPTH 64)   clock tree, script failed      n/a       n/a 
 cts-4     b78d2e6 (ROB_DEPTH 64)   repair, legalization failed    -201      n/a        -73      not run   n/a    n/a          n/a
 cts-5     0083182 (ROB_DEPTH 64)   clock tree and repair          -344      -119       -242     not run   n/a    127,199      30,639
 route-1   0083182 (ROB_DEPTH 64)   global route, overflow         n/a       n/a        n/a      216,203   n/a    127,199      30,639
+cts-6     473fb70 (ROB_DEPTH 64)   clock tree and repair           -33.8     -0.75      +0.4     not run   n/a    110,183      n/a
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -44,6 +45,8 @@ The records:
 * ``place-5.rst``: logic depth removed in the RTL, -7.6 ps.
 * ``place-6.rst``: counters with registered carries, -0.09 ps.
 * ``place-7.rst``: the frozen RTL with the short-offset replicator, -7.47 ps.
+* ``cts-6.rst``: clock gates copied to their registers, no delay chains, hold
+  repaired by corner: -33.8 ps, 5,122 hold buffers.
 * ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the
   register clock gate.
 * ``cts-2.rst``: that chain shortened; the fast-corner hold of ``cfg_clk``
