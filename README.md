@@ -29,7 +29,8 @@ is the flow through detailed placement of the same RTL
 ([runs/place-7.rst](runs/place-7.rst)). *signoff-1* is the whole sign-off
 run on the unrouted database of RTL 0083182
 ([runs/signoff-1.rst](runs/signoff-1.rst)), and *cts-5* and *route-1* are
-the clock tree and global route of that pass. Everything rests on the SRAMs'
+the clock tree and global route of that pass, and *cts-6* the rewritten
+clock-tree stage on the placement of place-6 ([runs/cts-6.rst](runs/cts-6.rst)). Everything rests on the SRAMs'
 typical-only Liberty views with a 10% derate, so every timing figure is an
 estimate.
 
@@ -43,7 +44,7 @@ estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -7.47 ps, TNS -0.026 ns | place-7 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | not routed; after the tree -344 ps setup, -242 ps hold (both corners in one session) | cts-5 | open |
+| Setup and hold in both modes, SS and FF, routed | no violation | not routed; after the tree -33.8 ps setup at SS, +0.4 ps hold at FF, each corner alone | cts-6 | open |
 | Routing | no overflow, no open net | global route overflow 216,203, detailed route stopped | route-1 | open |
 | Cells | about 50,000 (ceiling 100,000) | 92,279 synthesized, 104,329 placed | place-7 | synthesized under the ceiling, placed over it |
 | SLVT share | at most 35% | 7.7% | place-7, `make check-vt` | met at placement |
@@ -76,10 +77,12 @@ Open, in order of work:
   The floorplan needs wider channels or outward-facing columns for the
   cache block. The outline stays as frozen.
 - Clock tree. The stock tree put long delay-buffer chains ahead of clock
-  gates, flop arrivals spread over about 150 ps, clock gates' clocks ran
-  about 200 ps early against their enables, and hold repair added 22,040
-  buffers, most on scan paths (cts-5). The fast-corner hold into `cfg_clk`
-  is overstated when both corners are loaded in one session.
+  gates, and hold repair then added 22,040 buffers (cts-5). The rewritten
+  stage copies each gate to its registers and repairs hold by corner
+  (cts-6, on the placement of place-6): flop arrivals within 81 ps, setup
+  -33.8 ps at SS, 5,122 hold buffers. Its worst paths are gate enables fed
+  from `out_tready`, and its gate copies have not yet been through
+  equivalence, the scan check or sign-off.
 - Every check that needs routes: timing in both modes, clocks, electrical,
   power, IR drop, LVS, antennas and the hand-off SPEF and timing views. They
   stand in `signoff/pending` with the figures of signoff-1.
