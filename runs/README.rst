@@ -17,6 +17,7 @@ place-4   b78d2e6 (ROB_DEPTH 64)   detailed placement, SLVT swap   -52.8     -3.
 place-5   0083182 (ROB_DEPTH 64)   detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
 place-6   473fb70 (ROB_DEPTH 64)   detailed placement              -0.09     -0.0001    not run  not run   n/a    102,125      28,348
 place-7   03d2f9e (ROB_DEPTH 64)   detailed placement              -7.47     -0.026     not run  not run   n/a    104,329      28,577
+place-8   03d2f9e (ROB_DEPTH 64)   global route, cache columns R0  -7.94     -0.021     not run  33,004    n/a    104,374      28,547
 cts-1     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped            -337      -215       -692     not run   n/a    n/a          n/a
 cts-2     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped in repair  -234      -211       -365     not run   n/a    n/a          n/a
 cts-3     b78d2e6 (ROB_DEPTH 64)   clock tree, script failed      n/a       n/a        n/a      not run   n/a    n/a          n/a
@@ -45,6 +46,8 @@ The records:
 * ``place-5.rst``: logic depth removed in the RTL, -7.6 ps.
 * ``place-6.rst``: counters with registered carries, -0.09 ps.
 * ``place-7.rst``: the frozen RTL with the short-offset replicator, -7.47 ps.
+* ``place-8.rst``: line-cache columns facing apart, rejected after global
+  route (overflow 33,004 against 18,027 for place-6).
 * ``cts-6.rst``: clock gates copied to their registers, no delay chains, hold
   repaired by corner: -33.8 ps, 5,122 hold buffers.
 * ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the

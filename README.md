@@ -16,9 +16,10 @@ the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 its bench, coverage and mutant checks. The frozen RTL is placed on the
 frozen outline 7.5 ps short of the clock, within the placement goal. The
 clock tree and routing are open: the first pass through every stage (on the
-RTL of 0083182) did not route, because the line-cache block's channel is too
-narrow for its wires, and its whole sign-off run was made on an unrouted
-database (see below and [runs/](runs/)).
+RTL of 0083182) did not route, because the first clock tree's 22,040 hold
+buffers crowded the line-cache block, and its whole sign-off run was made on
+an unrouted database (see below and [runs/](runs/)). A rewritten clock-tree
+stage has since cut the hold buffers to 5,122 (cts-6).
 
 ## Targets and results
 
@@ -71,11 +72,14 @@ script and a make target (`cts`, `route`, `eco`, `finish`, `views`,
 
 Open, in order of work:
 
-- Routing. The line-cache block's 15.2 um channel carries all 2,084 pins of
-  the four 64x256 ways, the 512-bit fill bus and four 256-bit read buses,
-  and global route overflowed by 216,203 there (94% of the total) in route-1.
-  The floorplan needs wider channels or outward-facing columns for the
-  cache block. The outline stays as frozen.
+- Routing. Global route of the first pass (route-1) overflowed by 216,203,
+  94% of it over the line-cache block, after cts-5's 22,040 hold buffers and
+  the legalization that followed. Without them the cache block routes
+  almost clean: the placement of place-6 overflows by 18,027 in a short
+  global route, in the literal staging column and along the near history's
+  east side (place-8, which also showed that turning the cache columns apart
+  makes it worse). Those two channels need widening, and the design then
+  needs a route with the clock tree of cts-6. The outline stays as frozen.
 - Clock tree. The stock tree put long delay-buffer chains ahead of clock
   gates, and hold repair then added 22,040 buffers (cts-5). The rewritten
   stage copies each gate to its registers and repairs hold by corner
