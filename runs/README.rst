@@ -25,6 +25,7 @@ cts-4     b78d2e6 (ROB_DEPTH 64)   repair, legalization failed    -201      n/a 
 cts-5     0083182 (ROB_DEPTH 64)   clock tree and repair          -344      -119       -242     not run   n/a    127,199      30,639
 route-1   0083182 (ROB_DEPTH 64)   global route, overflow         n/a       n/a        n/a      216,203   n/a    127,199      30,639
 cts-6     473fb70 (ROB_DEPTH 64)   clock tree and repair           -33.8     -0.75      +0.4     not run   n/a    110,183      n/a
+route-2   473fb70 (ROB_DEPTH 64)   short global route of cts-6     -171      -200       n/a      21,869    n/a    110,183      n/a
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -50,6 +51,7 @@ The records:
   route (overflow 33,004 against 18,027 for place-6).
 * ``cts-6.rst``: clock gates copied to their registers, no delay chains, hold
   repaired by corner: -33.8 ps, 5,122 hold buffers.
+* ``route-2.rst``: a short global route of cts-6, overflow 21,869.
 * ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the
   register clock gate.
 * ``cts-2.rst``: that chain shortened; the fast-corner hold of ``cfg_clk``

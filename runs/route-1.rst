@@ -74,3 +74,8 @@ Global wire length          1,919,824 um
 Detailed route              stopped at 20% of the first pass
 DRC                         not reached
 ==========================  =============================
+
+A later comparison (place-8 and route-2) showed that the cache block routes
+almost clean at placement and after the rewritten clock tree, so most of
+this overflow came from cts-5's hold buffers and the legalization that made
+room for them, not from the channel's width alone.
