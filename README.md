@@ -46,7 +46,7 @@ estimate.
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -7.47 ps, TNS -0.026 ns | place-7 | met |
 | Setup and hold in both modes, SS and FF, routed | no violation | not routed; after the tree -33.8 ps setup at SS, +0.4 ps hold at FF, each corner alone | cts-6 | open |
-| Routing | no overflow, no open net | global route overflow 216,203, detailed route stopped | route-1 | open |
+| Routing | no overflow, no open net | short global route after cts-6 overflows by 21,869; not detail-routed | route-2 | open |
 | Cells | about 50,000 (ceiling 100,000) | 92,279 synthesized, 104,329 placed | place-7 | synthesized under the ceiling, placed over it |
 | SLVT share | at most 35% | 7.7% | place-7, `make check-vt` | met at placement |
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-7 | met, frozen |
@@ -78,8 +78,11 @@ Open, in order of work:
   almost clean: the placement of place-6 overflows by 18,027 in a short
   global route, in the literal staging column and along the near history's
   east side (place-8, which also showed that turning the cache columns apart
-  makes it worse). Those two channels need widening, and the design then
-  needs a route with the clock tree of cts-6. The outline stays as frozen.
+  makes it worse). After the clock tree of cts-6 a short global route
+  overflows by 21,869 (route-2), in those two channels and at the top of
+  the cache block's channel under the R pins, and setup with its parasitics
+  reads -171 ps before repair. Those channels need widening before a full
+  route. The outline stays as frozen.
 - Clock tree. The stock tree put long delay-buffer chains ahead of clock
   gates, and hold repair then added 22,040 buffers (cts-5). The rewritten
   stage copies each gate to its registers and repairs hold by corner
