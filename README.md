@@ -25,7 +25,7 @@ stage has since cut the hold buffers to 5,122 (cts-6).
 
 The figures come from these runs. *ci-7* is `signoff run --only
 lock,design,bench,coverage,mutants` on the frozen RTL of 03d2f9e with the
-bench of the commit that declared the freeze. *place-7*
+bench of c616ebb, the commit that declared the freeze. *place-7*
 is the flow through detailed placement of the same RTL
 ([runs/place-7.rst](runs/place-7.rst)). *signoff-1* is the whole sign-off
 run on the unrouted database of RTL 0083182
