@@ -1001,6 +1001,18 @@ nets carry 5% derates, early and late, and the SRAM macros 10%, since their
 Liberty is a typical view only. Every input is driven by a BUFx4 (LVT) and
 every output has a 5 fF load, 10 fF on ``m_axi_*``.
 
+One clock tree from ``clk`` serves everything. Each synthesized clock gate
+is copied so that one copy drives at most 16 registers within 30 um and
+sits among them, and the tree reaches the copies, the ungated registers and
+the SRAM clock pins directly, with no tree below a gate and no delay-buffer
+chains. Each leaf of ungated registers and SRAMs gets one more BUFx12, which
+matches the gate delay of the gated registers beside them. The ``cfg_clk``
+gate stays single and hangs two levels higher in the tree, since its
+registers otherwise arrive 94 ps late. Hold into ``cfg_clk`` is repaired in
+a session with the fast corner alone, because with both corners loaded the
+generated clock takes the slow corner's latency up to its gate. On the
+placement of place-6 this gave flop arrivals within 81 ps at SS (cts-6).
+
 Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival``), with a minimum of 0 on every port:
 
