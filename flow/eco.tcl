@@ -129,7 +129,24 @@ set iterations {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
-detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$iterations
+# The router can stop on a routed block with DRT-1231 (a pin without an
+# access point) on nets that the repair did not touch. Then every signal wire
+# is destroyed and the whole block routed again on its guides.
+if {[catch {detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$iterations} message]} {
+  if {![string match *1231* $message]} {
+    error $message
+  }
+  puts "Detailed route stopped: $message"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Destroyed the wires of $destroyed nets; routing again on the guides"
+  detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$iterations
+}
 check_antennas -report_file $out_dir/antennas.rpt
 write_db $out_dir/$design.odb
 
