@@ -4,10 +4,14 @@ design = "design.json"
 # about 110,000 cells: every tool gets four times its usual time
 patience = 4
 
+# the build folder of the make run, BUILD in the Makefile
+[vars]
+build = "build/fhc"
+
 [files]
-synth = "build/fhc/synth/fhc.v"
-odb = "build/fhc/final/fhc.odb"
-gds = "build/fhc/final/fhc.gds"
+synth = "$build/synth/fhc.v"
+odb = "$build/final/fhc.odb"
+gds = "$build/final/fhc.gds"
 
 [[macro]]
 name = "fakeram_256x128"
