@@ -222,6 +222,10 @@ set ways [macros_of fakeram7_64x256]
 set cache_x1 [expr {$core_right - $halo}]
 set cache_x0 [expr {$cache_x1 - 2 * $cache_width - $cache_channel}]
 
+# Stacked macros stand four M4 tracks apart. Abutted, the wire into the
+# lowest pin of the upper macro breaks M4 spacing to the lower one.
+set stack_gap [expr {4 * [um [[[$db getTech] findLayer M4] getPitch]]}]
+
 # A band of rows along the north edge holds the R channel's port buffers,
 # hold delay cells and input flops under their pins, above the cache block
 # and the tags. Every input takes about one hold delay cell.
@@ -231,12 +235,13 @@ set north_band [expr {ceil($band_cells / (($cache_x1 - $cache_x0) * $place_densi
 puts [format "North band %.2f um: %d R pins, a flop, a port buffer and a delay cell each, over %.2f um" \
   $north_band $r_pins [expr {$cache_x1 - $cache_x0}]]
 set cache_y1 [expr {$core_top - $north_band - $halo}]
-set cache_y0 [expr {$cache_y1 - 2 * $cache_height}]
+set cache_y0 [expr {$cache_y1 - 2 * $cache_height - $stack_gap}]
+set cache_upper [expr {$cache_y0 + $cache_height + $stack_gap}]
 puts "Line cache"
 place [lindex $ways 0] $cache_x0 $cache_y0 MY
-place [lindex $ways 1] $cache_x0 [expr {$cache_y0 + $cache_height}] MY
+place [lindex $ways 1] $cache_x0 $cache_upper MY
 place [lindex $ways 2] [expr {$cache_x1 - $cache_width}] $cache_y0 R0
-place [lindex $ways 3] [expr {$cache_x1 - $cache_width}] [expr {$cache_y0 + $cache_height}] R0
+place [lindex $ways 3] [expr {$cache_x1 - $cache_width}] $cache_upper R0
 
 # Near history: four macros in a row along the south edge, west of the line
 # cache, with every pin edge facing east toward the rotator. Where two macros
@@ -276,7 +281,7 @@ if {$literal_x1 + $halo > $near_x0 && $literal_y0 < $near_y1 + 2 * $halo} {
 }
 puts "Literal staging"
 foreach row {0 1} {
-  set y [expr {$literal_y0 + $row * $literal_height}]
+  set y [expr {$literal_y0 + $row * ($literal_height + $stack_gap)}]
   place [lindex $literals [expr {2 * $row}]] $literal_x0 $y MY
   place [lindex $literals [expr {2 * $row + 1}]] [expr {$literal_x1 - $literal_width}] $y R0
 }
@@ -297,16 +302,26 @@ foreach layer [concat $pin_layers_horizontal_edge $pin_layers_vertical_edge] {
   set pin_width($layer) [um [[[$db getTech] findLayer $layer] getWidth]]
 }
 
-# Spread ports evenly over [from, to] along an edge, in bit order, on the
-# layer's tracks. Vertical edges alternate between their two layers.
-proc place_group {patterns edge from to} {
+# Port names of the patterns, in bit order
+proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
       lappend names [get_full_name $port]
     }
   }
-  set names [lsort -dictionary $names]
+  return [lsort -dictionary $names]
+}
+
+# Spread ports evenly over [from, to] along an edge, in bit order, on the
+# layer's tracks. Vertical edges alternate between their two layers.
+proc place_group {patterns edge from to} {
+  place_names [port_names $patterns] $edge $from $to $patterns
+}
+
+# Spread the named ports evenly over [from, to] along an edge, in the order
+# given
+proc place_names {names edge from to label} {
   set count [llength $names]
   if {$edge in {north south}} {
     set layers $::pin_layers_horizontal_edge
@@ -329,11 +344,11 @@ proc place_group {patterns edge from to} {
       -force_to_die_boundary -placed_status
     incr index
   }
-  puts [format "  %-6s %4d pins over %7.2f um (%5.3f um a pin): %s" $edge $count [expr {$to - $from}] $step $patterns]
+  puts [format "  %-6s %4d pins over %7.2f um (%5.3f um a pin): %s" $edge $count [expr {$to - $from}] $step $label]
 }
 
 puts "Pins"
-set west_split [expr {$literal_y0 + 2 * $literal_height + 2 * $halo}]
+set west_split [expr {$literal_y0 + 2 * $literal_height + $stack_gap + 2 * $halo}]
 place_group {lit_*} west $core_bottom $west_split
 place_group {seq_*} west $west_split $core_top
 # The east column of the cache block has no room for port cells beside it,
@@ -343,7 +358,20 @@ set wr_pins [llength [get_ports wr_*]]
 set east_split [expr {$core_bottom + ($cache_y0 - $core_bottom) * $out_pins / ($out_pins + $wr_pins)}]
 place_group {out_*} east $core_bottom $east_split
 place_group {wr_*} east $east_split $cache_y0
-place_group {m_axi_r*} north $cache_x0 $cache_x1
+# The R channel's control pins stand in the middle of the data pins, over
+# the cache channel. At the end of the span they sat at the core's
+# north-east corner, where the cells that repair added under them found no
+# room and were legalized up to 60 um away.
+set r_data [port_names {m_axi_rdata*}]
+set r_control {}
+foreach name [port_names {m_axi_r*}] {
+  if {$name ni $r_data} {
+    lappend r_control $name
+  }
+}
+set r_half [expr {[llength $r_data] / 2}]
+place_names [concat [lrange $r_data 0 [expr {$r_half - 1}]] $r_control [lrange $r_data $r_half end]] \
+  north $cache_x0 $cache_x1 {m_axi_rdata* around m_axi_r* control}
 place_group {m_axi_ar*} north [expr {$tag_center - 25}] [expr {$tag_center + 25}]
 place_group {s_axil_*} south $core_left [expr {$near_x0 - 20}]
 place_group {clk rst_n cfg_rst_n cfg_clken scan_en scan_in* scan_out*} south [expr {$near_x0 - 20}] $near_x0
