@@ -926,17 +926,20 @@ Group              Macro        Pins   Height um   Channel  Place (x, y in um)
                                 faced
 =================  ===========  =====  ==========  =======  ==================================================
 Line cache         64x256       1,042  46.8        29.75    2 x 2 in the north-east corner, x 185.6 to 281.9,
-                                                            y 88.1 to 181.7, west column MY
+                                                            y 87.9 to 181.7, west column MY
 Near history       256x128      267    84.0        9.23     four in a row along the south edge, x 74.7 to
                                                             169.3, y 3.3 to 107.3 in steps, all MY
 Literal staging    128x64       420    33.6        13.28    2 x 2 at the west edge, x 15.4 to 45.4,
-                                                            y 80.4 to 147.6, centred on the keep-out in height
+                                                            y 80.4 to 147.8, centred on the keep-out in height
 Tags               32x46        200    11.2        12.64    pair in the north-west, x 60.0 to 84.8,
                                                             y 170.5 to 181.7, under the AR pins
 =================  ===========  =====  ==========  =======  ==================================================
 
 The line cache and the literal column stand in mirrored pairs (MY on the
-west, R0 on the east) around one channel. The near history does not: with a
+west, R0 on the east) around one channel. The two macros of each column
+stand four M4 tracks (0.192 um) apart, because abutted cache macros left
+M4 spacing markers at the lowest read-data pin of the upper macro
+(``runs/route-5.rst``). The near history does not: with a
 pair around a shared channel, half of that channel's wires cross the far
 macro of the pair on M6, and the east macro of the row overflowed. All four
 near-history macros therefore face east toward the rotator, each across a
@@ -959,12 +962,17 @@ delay cell for hold: 524 x (0.3645 + 0.102 + 0.102) um2 over the block's
 96.3 um at the placement density gives 5.13 um (19 rows). Without the delay
 cells the band was 4.32 um (16 rows). Legalization after the routing
 stage's repair moved cells from the band's north-east corner up to 61 um
-with either band (route-3, route-4), which is not yet resolved. The east column of the cache block leaves no
+with either band (route-3, route-4). That corner held the R channel's
+control pins, which name order put at the end of the span, so they now
+stand in the middle of it, over the cache channel, with 256 data pins on
+either side (``runs/place-11.rst``); whether that ends the far moves is
+not yet known. The east column of the cache block leaves no
 room for port cells beside it, so ``wr_*`` shares the east edge below it with
 ``out_*``. The rotator, merge, output queue and write queue get the region
 east of the near history and south of the cache block, next to ``out_*``.
 
-Pins are placed by script in bit order over spans that follow the data flow.
+Pins are placed by script in bit order over spans that follow the data flow,
+except for the R channel's control pins.
 Horizontal edges use M5 and vertical edges alternate M4 and M6.
 
 ======  ======================================  ====  ========  ==========

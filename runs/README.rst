@@ -33,6 +33,10 @@ route-3   03d2f9e (ROB_DEPTH 64)   global route, repair, legalize  -392      -14
 place-10  03d2f9e (ROB_DEPTH 64)   detailed placement, 19-row band -2.76     -0.006     not run  not run   n/a    102,565      28,444
 cts-8     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -18.8     -0.12      +2.2     not run   n/a    110,837      29,829
 route-4   03d2f9e (ROB_DEPTH 64)   global route, repair, legalize  -425      -482       n/a      0         n/a    n/a          n/a
+route-5   03d2f9e (ROB_DEPTH 64)   detailed route of route-4       -471      -476       -112.9   0         2      n/a          29,878
+eco-1     03d2f9e (ROB_DEPTH 64)   ECO, stopped in its reroute     -234      n/a        +5.0     n/a       n/a    n/a          n/a
+place-11  03d2f9e (ROB_DEPTH 64)   detailed placement, R pins      +0.38     0.000      not run  not run   n/a    103,187      28,498
+cts-9     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -124.5    -1.02      +2.6     not run   n/a    111,319      29,860
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -40,7 +44,9 @@ database (with port buffers and repair buffers) for the others. Area is the
 synthesized cell and macro area for place-1 and the placed design area for
 the others.
 
-From cts-1 on, slack is taken with propagated clocks after the tree, setup
+route-5's figures are those of its extraction at the start of eco-1, with
+both corners in one session, and eco-1's are estimates after its repair,
+before the reroute. From cts-1 on, slack is taken with propagated clocks after the tree, setup
 at SS and hold at FF with both corners in one session. That session
 overstates hold into ``cfg_clk`` registers (cts-2), so the hold figures of
 cts-1, cts-2 and cts-5 are not sign-off figures. The route-1 figures are
@@ -75,6 +81,14 @@ The records:
 * ``route-4.rst``: global route of cts-8 with no overflow, -32.9 ps after
   repair and -425 ps after the legalization that follows it, which again
   moved cells out of the north-east corner of the band.
+* ``route-5.rst``: the first detailed route, of route-4 as it stood: two
+  M4 spacing markers between abutted cache macros, 45 GB and two hours.
+* ``eco-1.rst``: the ECO on route-5's extracted parasitics, -471 to
+  -234 ps before its reroute, which was stopped after 95 minutes.
+* ``place-11.rst``: the R control pins moved over the cache channel,
+  +0.38 ps.
+* ``cts-9.rst``: the clock tree on place-11, -124.5 ps from chains of hold
+  delay cells on the R data inputs.
 * ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the
   register clock gate.
 * ``cts-2.rst``: that chain shortened; the fast-corner hold of ``cfg_clk``

@@ -49,7 +49,8 @@ reason = "scan chains are stitched after placement"
 # every M9 strap. The bumps stand on a 50 um grid for each rail, VSS offset
 # from VDD by 25 um in both directions, with 16 um pads. Each bump lands on
 # the M9 strap of its net nearest to it and feeds it at three points 6 um
-# apart under its pad.
+# apart under its pad. The straps end at 187.93 um, so the top VSS bumps'
+# third point stands at 187.8 um.
 [power]
 mode = "func"
 sources.VDD = [
@@ -82,27 +83,27 @@ sources.VSS = [
   ["M9", 25.76, 26.80], ["M9", 25.76, 32.80], ["M9", 25.76, 38.80],
   ["M9", 25.76, 76.80], ["M9", 25.76, 82.80], ["M9", 25.76, 88.80],
   ["M9", 25.76, 126.80], ["M9", 25.76, 132.80], ["M9", 25.76, 138.80],
-  ["M9", 25.76, 176.80], ["M9", 25.76, 182.80], ["M9", 25.76, 188.20],
+  ["M9", 25.76, 176.80], ["M9", 25.76, 182.80], ["M9", 25.76, 187.80],
   ["M9", 90.56, 26.80], ["M9", 90.56, 32.80], ["M9", 90.56, 38.80],
   ["M9", 90.56, 76.80], ["M9", 90.56, 82.80], ["M9", 90.56, 88.80],
   ["M9", 90.56, 126.80], ["M9", 90.56, 132.80], ["M9", 90.56, 138.80],
-  ["M9", 90.56, 176.80], ["M9", 90.56, 182.80], ["M9", 90.56, 188.20],
+  ["M9", 90.56, 176.80], ["M9", 90.56, 182.80], ["M9", 90.56, 187.80],
   ["M9", 133.76, 26.80], ["M9", 133.76, 32.80], ["M9", 133.76, 38.80],
   ["M9", 133.76, 76.80], ["M9", 133.76, 82.80], ["M9", 133.76, 88.80],
   ["M9", 133.76, 126.80], ["M9", 133.76, 132.80], ["M9", 133.76, 138.80],
-  ["M9", 133.76, 176.80], ["M9", 133.76, 182.80], ["M9", 133.76, 188.20],
+  ["M9", 133.76, 176.80], ["M9", 133.76, 182.80], ["M9", 133.76, 187.80],
   ["M9", 176.96, 26.80], ["M9", 176.96, 32.80], ["M9", 176.96, 38.80],
   ["M9", 176.96, 76.80], ["M9", 176.96, 82.80], ["M9", 176.96, 88.80],
   ["M9", 176.96, 126.80], ["M9", 176.96, 132.80], ["M9", 176.96, 138.80],
-  ["M9", 176.96, 176.80], ["M9", 176.96, 182.80], ["M9", 176.96, 188.20],
+  ["M9", 176.96, 176.80], ["M9", 176.96, 182.80], ["M9", 176.96, 187.80],
   ["M9", 220.16, 26.80], ["M9", 220.16, 32.80], ["M9", 220.16, 38.80],
   ["M9", 220.16, 76.80], ["M9", 220.16, 82.80], ["M9", 220.16, 88.80],
   ["M9", 220.16, 126.80], ["M9", 220.16, 132.80], ["M9", 220.16, 138.80],
-  ["M9", 220.16, 176.80], ["M9", 220.16, 182.80], ["M9", 220.16, 188.20],
+  ["M9", 220.16, 176.80], ["M9", 220.16, 182.80], ["M9", 220.16, 187.80],
   ["M9", 263.36, 26.80], ["M9", 263.36, 32.80], ["M9", 263.36, 38.80],
   ["M9", 263.36, 76.80], ["M9", 263.36, 82.80], ["M9", 263.36, 88.80],
   ["M9", 263.36, 126.80], ["M9", 263.36, 132.80], ["M9", 263.36, 138.80],
-  ["M9", 263.36, 176.80], ["M9", 263.36, 182.80], ["M9", 263.36, 188.20],
+  ["M9", 263.36, 176.80], ["M9", 263.36, 182.80], ["M9", 263.36, 187.80],
 ]
 
 # Fields that the interface fixes: reads are whole 64-byte lines in one INCR
