@@ -37,6 +37,7 @@ route-5   03d2f9e (ROB_DEPTH 64)   detailed route of route-4       -471      -47
 eco-1     03d2f9e (ROB_DEPTH 64)   ECO, stopped in its reroute     -234      n/a        +5.0     n/a       n/a    n/a          n/a
 place-11  03d2f9e (ROB_DEPTH 64)   detailed placement, R pins      +0.38     0.000      not run  not run   n/a    103,187      28,498
 cts-9     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -124.5    -1.02      +2.6     not run   n/a    111,319      29,860
+route-6   03d2f9e (ROB_DEPTH 64)   global route, overflow          n/a       n/a        n/a      13        n/a    n/a          n/a
 ========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -89,6 +90,13 @@ The records:
   +0.38 ps.
 * ``cts-9.rst``: the clock tree on place-11, -124.5 ps from chains of hold
   delay cells on the R data inputs.
+* ``route-6.rst``: global route of cts-9, 13 overflow after 100
+  iterations, 12% more wire than route-4.
+* ``signoff-2.rst``: the whole sign-off run on route-5 without an ECO:
+  routing without opens, -471 ps setup, -70 ps hold, 104 ps port skew,
+  3.60% drop.
+* ``signoff-1.rst``: the whole sign-off run on an unrouted database of an
+  older RTL.
 * ``cts-1.rst``: the stock tree, 340 ps of delay buffers ahead of the
   register clock gate.
 * ``cts-2.rst``: that chain shortened; the fast-corner hold of ``cfg_clk``

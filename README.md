@@ -10,22 +10,24 @@ ports and registers are specified in [doc/interface.rst](doc/interface.rst),
 the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed layout of the frozen RTL (place-9)](runs/img/place.png)
+![routed layout of the frozen RTL (route-5)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. On the floorplan of floor-1 the
-frozen RTL places 3.9 ps short of the clock (place-9; 2.8 ps in place-10),
-the clock tree leaves -13.9 ps at SS and +2.9 ps of hold at FF with 290
-hold buffers (cts-7), and global routing reaches zero overflow with
--15.8 ps of setup
-after repair, which legalization then turned into -392 ps by moving hold
-delay cells and R-channel logic up to 61 um out of the north-east corner of
-the band of rows at the north edge (route-3). A band sized for the delay
-cells did not help: the same stage on the new floorplan reads -32.9 ps
-after repair and -425 ps after legalization (place-10, cts-8, route-4). Detailed routing, the ECO, the GDS and the whole
-sign-off run of the routed design are the open work; the only whole
-sign-off run so far (signoff-1) was made on an unrouted database of an
-older RTL.
+its bench, coverage and mutant checks. The first whole sign-off run of a
+routed database (signoff-2, on route-5 without an ECO) passes the checks of
+function, equivalence, structure, placement, grid, macros, DRC, LVS,
+parasitics, power and constraints, and the project's own scan, X and Vt
+checks on the final database. Routing has no open net and two M4 spacing
+markers. It misses on timing (setup -471 ps at SS, hold -70 ps at FF),
+clock port skew (104 ps) and slew, electrical limits and static drop
+(3.60% on VDD, 3.55% on VSS). Each miss stands in `signoff/pending`. The setup miss comes from fill-path cells
+that the legalization after the routing stage's repair moved into the
+cache channel (route-4); the hold and skew misses from late clock leaves
+at the fetch unit's slot registers. The ECO that would repair part of this
+(eco-1) was stopped in its reroute. A floorplan that places the R
+channel's control pins away from the core's corner and parts the stacked
+macros is committed (b65d28d) and was tried up to the clock tree, where a
+new weakness showed (cts-9, below).
 
 ## Targets and results
 
@@ -39,7 +41,10 @@ and *place-10*, *cts-8* and *route-4* the same on the floorplan of
 44d93df, with the scripts of this commit
 ([runs/place-10.rst](runs/place-10.rst), [runs/cts-8.rst](runs/cts-8.rst),
 [runs/route-4.rst](runs/route-4.rst)); *floor-1* compared the macro
-arrangements ([runs/floor-1.rst](runs/floor-1.rst)). *signoff-1* is the
+arrangements ([runs/floor-1.rst](runs/floor-1.rst)). *route-5* is the
+detailed route of route-4 ([runs/route-5.rst](runs/route-5.rst)), and
+*signoff-2* the whole sign-off run on it, without an ECO, with the scripts
+of 638ed2d ([runs/signoff-2.rst](runs/signoff-2.rst)). *signoff-1* was the
 whole sign-off run on the unrouted database of RTL 0083182
 ([runs/signoff-1.rst](runs/signoff-1.rst)). Everything rests on the SRAMs'
 typical-only Liberty views with a 10% derate, so every timing figure is an
@@ -55,19 +60,21 @@ estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | not detail-routed; after the tree -18.8 ps setup at SS and +2.2 ps hold at FF, each corner alone; -32.9 ps setup on the global routes after repair and -425 ps after the legalization that follows, both corners in one session | cts-8, route-4 | open |
-| Routing | no overflow, no open net | global route: no overflow; not detail-routed | route-3, route-4 | open |
-| Cells | about 50,000 (ceiling 100,000) | 92,279 synthesized, 102,565 placed | place-10 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 4.3% | place-10 | met at placement |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -471 ps at SS, -241 ps at TT, -182 ps at FF (5,199 endpoints at SS); hold -59 to -70 ps in both modes (756 endpoints at FF) | signoff-2 | open |
+| Routing | no overflow, no open net | no overflow, no open net, no short; two M4 spacing markers between abutted cache macros | route-5, signoff-2 | open; the floorplan of b65d28d parts the macros, not yet rerouted |
+| Cells | about 50,000 (ceiling 100,000) | 92,279 synthesized, 102,565 placed, 111,063 in the final database | place-10, signoff-2 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 5.6% of 111,063 cells | signoff-2's final database, `make check-vt` | met |
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
 | Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
 | Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, with the 2,045 clock gates of cts-7's tree | cts-7, `make check-scan` | met after the tree, shift simulated |
-| Signal layers | M1 to M7 | global routes on M2 to M7 | route-3 | open until detail-routed |
-| Static IR drop | at most 3% per rail | not judged without routes | signoff-1 | open |
-| Control outputs known after reset | no X | pass | place-7's netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's early checks | pass | CI | met before routing |
-| DRC | no class beyond a stock block's | pass on the unrouted database | signoff-1 | open until routed |
+| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,086 clock gates | signoff-2's final database, `make check-scan` | met |
+| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | route-5 | met |
+| Clock skew at port registers, clock slew | at most 46.9 ps, 60 ps | 104 ps at SS on 383 of 2,784 port registers; 110.8 ps slew at TT on 11 pins | signoff-2 | open |
+| Slew and capacitance | Liberty and 320 ps | 1,213 pins over the slew limit at SS, 3 over capacitance | signoff-2 | open |
+| Static IR drop | at most 3% per rail | VDD 3.60% at a tag macro, VSS 3.55% at a literal macro | signoff-2 (VSS in a second run of the drop check) | open |
+| Control outputs known after reset | no X | pass | signoff-2's synthesized netlist, `make check-xprop` | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-2 | met |
+| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows); the router left two M4 spacing markers between abutted cache macros | signoff-2, route-5 | met in sign-off; the markers are fixed in the floorplan of b65d28d, not yet rerouted |
 
 ## What is closed and what is open
 
@@ -76,31 +83,41 @@ line-state protocol and the scan pipeline (`make model`), the complete RTL,
 frozen at 03d2f9e with the outline derived from it, the bench with its
 reference model and directed tests for every review finding, coverage and
 mutants above their bars, constraints for both modes, and the flow through
-global routing with no overflow. Every flow stage has a script and a make
-target (`cts`, `route`, `eco`, `finish`, `views`, `signoff`). CI
-(`bash .ci/run`) passed on a clean clone of acd74bc in 17 minutes on three
-cores.
+detailed routing, GDS and views, with a whole sign-off run of the routed
+database (signoff-2). Every flow stage has a script and a make target
+(`cts`, `route`, `eco`, `finish`, `views`, `signoff`). CI (`bash .ci/run`)
+passed on a clean clone of b65d28d in 15 minutes on six cores.
 
 Open, in order of work:
 
-- Detailed routing, the ECO on extracted parasitics, the GDS and the whole
-  sign-off run of the routed design in both modes. Until then every check
-  that needs routes (timing in both modes, clocks, electrical, power, IR
-  drop, LVS, antennas, the hand-off SPEF and timing views) stands in
-  `signoff/pending` with the figures of signoff-1.
-- Timing on routes. Setup on the global routes read -331 ps with the
-  router's default layer assignment and -65 ps with resistance-aware
-  assignment, against -14 ps on the placement estimates, so the estimates
-  of the earlier stages are optimistic for long nets. After repair at
-  global route, 26 endpoints miss by up to 15.8 ps, mostly near-history
-  write data and output rows, but the legalization after the repair moved
-  hold delay cells and R-channel logic up to 61 um out of the north-east
-  corner of the band of rows at the north edge, and left -392 ps. Room
-  for one delay cell a pin in the band did not change that (route-4,
-  -425 ps): the pile that repair leaves at that corner, where the core
-  ends 1.1 um east of the cache, is the next thing to fix. Hold repair on the global routes, in one session with
-  both corners, made no progress and was taken out (route-3).
-- Placed cells exceed 100,000 by 3%; the synthesized count is within it.
+- Setup on routes. Legalization after the routing stage's repair moves
+  cells of the fill path up to 60 um, out of a pile at the core's
+  north-east corner under the R channel's control pins (route-3, route-4),
+  and the routed database misses by 471 ps (signoff-2). The floorplan of
+  b65d28d moves those pins to the middle of the R span; its placement
+  meets the clock (place-11, +0.38 ps), but on its clock tree the hold
+  repair put chains of three delay cells on R data inputs and left
+  -124.5 ps (cts-9), and its global route still had overflow after 100
+  iterations (route-6), with 12% more wire than route-4. The hold repair of the R inputs needs one delay cell of the
+  right size per input, or a setup margin.
+- Clock skew and hold on routes. Clock leaves at the fetch unit's slot
+  registers arrive up to 104 ps after the mean (limit 46.9 ps), behind leaf
+  nets of over 50 fF, and hold misses by up to 70 ps at FF (signoff-2).
+- The ECO. On route-5's parasitics it repaired setup from -471 to -234 ps
+  and every hold miss, but its incremental reroute of 5,455 nets ran for
+  95 minutes without finishing and was stopped (eco-1). With this many
+  changes the ECO should reroute on the guides instead.
+- Static drop is 3.60% on VDD at a tag macro in the top 30 um of the
+  block, above the last VDD bump row, and 3.55% on VSS at a literal macro.
+  The grid above M7 (1.6 um straps every 21.6 um) is the first thing to
+  strengthen.
+- The two M4 spacing markers of route-5 need the parted cache macros of
+  b65d28d to be routed.
+- The detailed route takes two hours and 45 GB of the machine's 47, so no
+  other large run can go beside it.
+- Placed cells exceed 100,000 by 3%, and the final database holds
+  111,063 standard cells with the tree and hold cells; the synthesized
+  count is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency, but
   falls to about 3.5 B/cycle in unit runs with latencies spread over 200 to
   400 cycles ([doc/plan.rst](doc/plan.rst), "Line table and line states").
