@@ -63,6 +63,11 @@ The worst hold path shows where the late clock comes from: the nets from
 ``clkbuf_6_62_0_clk`` and ``clkbuf_6_63_0_clk`` to their leaf buffers carry
 52.5 and 54.7 fF, and the capturing register's leaf arrives 135 ps after
 its parent at FF, against 59 ps for the launching one. The port-skew
-registers are probably behind the same leaves; that was not traced. The
-next run should check the latency spread of the tree on the global routes,
-before the detailed route, and give the clock nets their layers first.
+registers are probably behind the same leaves; that was not traced. In
+the final database ``clkbuf_6_63_0_clk`` stands at (195.1, 183.1) um, in
+the band of rows above the cache, and drives leaf buffers from x 233 to
+278 um along that band and into the cache channel (the late leaf at
+(245.2, 168.8)), so the tree's branch runs about 85 um east along the
+north edge. The next run should keep such branches short in the tree
+stage and check the latency spread of the tree on the global routes,
+before the detailed route.
