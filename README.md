@@ -16,18 +16,20 @@ the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 its bench, coverage and mutant checks. The first whole sign-off run of a
 routed database (signoff-2, on route-5 without an ECO) passes the checks of
 function, equivalence, structure, placement, grid, macros, DRC, LVS,
-parasitics, power and constraints, and the project's own scan, X and Vt
-checks on the final database. Routing has no open net and two M4 spacing
-markers. It misses on timing (setup -471 ps at SS, hold -70 ps at FF),
-clock port skew (104 ps) and slew, electrical limits and static drop
-(3.60% on VDD, 3.55% on VSS). Each miss stands in `signoff/pending`. The setup miss comes from fill-path cells
-that the legalization after the routing stage's repair moved into the
-cache channel (route-4); the hold and skew misses from late clock leaves
-at the fetch unit's slot registers. The ECO that would repair part of this
-(eco-1) was stopped in its reroute. A floorplan that places the R
+parasitics, power and constraints, the project's own scan and Vt checks on
+the final database, and its X check on the synthesized netlist. Routing has
+no open net and two M4 spacing markers. The run misses on timing (setup
+-471 ps at SS, hold -70 ps at FF), clock port skew (104 ps) and slew,
+electrical limits and static drop (3.60% on VDD, 3.55% on VSS), and each
+miss stands in `signoff/pending`. The setup miss comes from fill-path
+cells that the legalization after the routing stage's repair moved into
+the cache channel (route-4), the hold and skew misses from late clock
+leaves at the fetch unit's slot registers. The ECO that would repair part
+of this (eco-1) was stopped in its reroute. A floorplan that places the R
 channel's control pins away from the core's corner and parts the stacked
-macros is committed (b65d28d) and was tried up to the clock tree, where a
-new weakness showed (cts-9, below).
+macros is committed (b65d28d). On it the placement meets the clock
+(place-11), but the tree's hold cells on the R inputs left -124.5 ps
+(cts-9) and the global route kept 13 overflow (route-6).
 
 ## Targets and results
 
