@@ -162,16 +162,16 @@ does not hang.
 Output (east)
 -------------
 
-=====================  =====  ============================================
-Port                   Dir    Description
-=====================  =====  ============================================
-``out_tvalid``         out    Output beat valid
-``out_tready``         in     Beat taken when high with ``out_tvalid``
-``out_tdata[255:0]``   out    32 output bytes
-``out_tkeep[31:0]``    out    All ones, except on a frame's last beat
-``out_tlast``          out    Beat carries the last byte of a frame
-``wr_commit_pos[31:0]`` in    Position below which the writer's output is in DRAM
-=====================  =====  ============================================
+=======================  ===  ============================================
+Port                     Dir  Description
+=======================  ===  ============================================
+``out_tvalid``           out  Output beat valid
+``out_tready``           in   Beat taken when high with ``out_tvalid``
+``out_tdata[255:0]``     out  32 output bytes
+``out_tkeep[31:0]``      out  All ones, except on a frame's last beat
+``out_tlast``            out  Beat carries the last byte of a frame
+``wr_commit_pos[31:0]``  in   Position below which the writer's output is in DRAM
+=======================  ===  ============================================
 
 Beats leave in stream order with no gap in positions inside a frame. The
 last beat of a frame has ``out_tkeep`` set for bytes 0 to ``n-1`` where
@@ -233,22 +233,22 @@ in the table reads 0 and writes nothing. When a write and a read meet in the
 same ``cfg_clk`` cycle, the write takes effect first and the read returns the
 new value.
 
-===========  ===============  ======  =========  =====================================================
-Address      Name             Access  Reset      Description
-===========  ===============  ======  =========  =====================================================
-0x00         ``CONTROL``      W       0          Bit 0 ``FLUSH``, bit 1 ``RESTART``, bit 2 ``CLEAR_COUNTERS``; read 0
-0x04         ``STATUS``       R/W1C   0          See below
-0x08         ``HIST_BASE_LO`` RW      0          History base bits 31:15; bits 14:0 read 0
-0x0C         ``HIST_BASE_HI`` RW      0          History base bits 39:32 in bits 7:0
-0x10         ``WINDOW_LOG2``  RW      22         Window size ``W`` = 2\ :sup:`n`, bits 4:0, 15 to 30
-0x14         ``START_POS``    RW      0          Stream position after a restart, bits 31:5; bits 4:0 read 0
-0x18         ``POSITION``     R       0          Position of the next output byte
-0x20         ``SEQUENCES``    R       0          Sequences accepted
-0x24         ``OUT_BEATS``    R       0          Output beats sent
-0x28         ``LOOKUPS``      R       0          Far line lookups
-0x2C         ``FETCHES``      R       0          Line reads issued on AR
-0x30         ``COMMIT_WAITS`` R       0          Cycles in which a fetch waited for ``wr_commit_pos``
-===========  ===============  ======  =========  =====================================================
+===========  ================  ======  =========  =====================================================
+Address      Name              Access  Reset      Description
+===========  ================  ======  =========  =====================================================
+0x00         ``CONTROL``       W       0          Bit 0 ``FLUSH``, bit 1 ``RESTART``, bit 2 ``CLEAR_COUNTERS``; read 0
+0x04         ``STATUS``        R/W1C   0          See below
+0x08         ``HIST_BASE_LO``  RW      0          History base bits 31:15; bits 14:0 read 0
+0x0C         ``HIST_BASE_HI``  RW      0          History base bits 39:32 in bits 7:0
+0x10         ``WINDOW_LOG2``   RW      22         Window size ``W`` = 2\ :sup:`n`, bits 4:0, 15 to 30
+0x14         ``START_POS``     RW      0          Stream position after a restart, bits 31:5; bits 4:0 read 0
+0x18         ``POSITION``      R       0          Position of the next output byte
+0x20         ``SEQUENCES``     R       0          Sequences accepted
+0x24         ``OUT_BEATS``     R       0          Output beats sent
+0x28         ``LOOKUPS``       R       0          Far line lookups
+0x2C         ``FETCHES``       R       0          Line reads issued on AR
+0x30         ``COMMIT_WAITS``  R       0          Cycles in which a fetch waited for ``wr_commit_pos``
+===========  ================  ======  =========  =====================================================
 
 A write to ``WINDOW_LOG2`` outside 15 to 30 stores the nearest limit. Only
 the bits of ``HIST_BASE`` at and above ``WINDOW_LOG2`` are used.

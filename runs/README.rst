@@ -7,38 +7,38 @@ flops, clock gates, 5% OCV, 10% on the macros, 28 ps uncertainty), ideal
 clocks and placement parasitics. Hold, overflow and DRC are not reached
 before the clock tree and routing.
 
-========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
-Run       Commit of the RTL        Stage reached                   WNS (ps)  TNS (ns)   Hold     Overflow  DRC    Cells        Area (um2)
-========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
-place-1   272bec2 (ROB_DEPTH 96)   placement, repair stopped       -1626     -4102      not run  not run   n/a    91,656       25,632
-place-2   d6a11cc (ROB_DEPTH 64)   detailed placement              -374      -949       not run  not run   n/a    101,182      28,492
-place-3   d6a11cc (ROB_DEPTH 64)   detailed placement              -115      -205       not run  not run   n/a    106,258      28,492
-place-4   b78d2e6 (ROB_DEPTH 64)   detailed placement, SLVT swap   -52.8     -3.6       not run  not run   n/a    106,508      28,732
-place-5   0083182 (ROB_DEPTH 64)   detailed placement              -7.6      -0.008     not run  not run   n/a    102,311      28,354
-place-6   473fb70 (ROB_DEPTH 64)   detailed placement              -0.09     -0.0001    not run  not run   n/a    102,125      28,348
-place-7   03d2f9e (ROB_DEPTH 64)   detailed placement              -7.47     -0.026     not run  not run   n/a    104,329      28,577
-place-8   03d2f9e (ROB_DEPTH 64)   global route, cache columns R0  -7.94     -0.021     not run  33,004    n/a    104,374      28,547
-cts-1     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped            -337      -215       -692     not run   n/a    n/a          n/a
-cts-2     b78d2e6 (ROB_DEPTH 64)   clock tree, stopped in repair  -234      -211       -365     not run   n/a    n/a          n/a
-cts-3     b78d2e6 (ROB_DEPTH 64)   clock tree, script failed      n/a       n/a        n/a      not run   n/a    n/a          n/a
-cts-4     b78d2e6 (ROB_DEPTH 64)   repair, legalization failed    -201      n/a        -73      not run   n/a    n/a          n/a
-cts-5     0083182 (ROB_DEPTH 64)   clock tree and repair          -344      -119       -242     not run   n/a    127,199      30,639
-route-1   0083182 (ROB_DEPTH 64)   global route, overflow         n/a       n/a        n/a      216,203   n/a    127,199      30,639
-cts-6     473fb70 (ROB_DEPTH 64)   clock tree and repair           -33.8     -0.75      +0.4     not run   n/a    110,183      n/a
-route-2   473fb70 (ROB_DEPTH 64)   short global route of cts-6     -171      -200       n/a      21,869    n/a    110,183      n/a
-floor-1   03d2f9e (ROB_DEPTH 64)   eight floorplans, global route  n/a       n/a        not run  1,404     n/a    n/a          n/a
-place-9   03d2f9e (ROB_DEPTH 64)   detailed placement              -3.94     -0.021     not run  2,621     n/a    102,994      28,478
-cts-7     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -13.9     -0.45      +2.9     not run   n/a    110,967      29,824
-route-3   03d2f9e (ROB_DEPTH 64)   global route, repair, legalize  -392      -148       n/a      0         n/a    n/a          29,874
-place-10  03d2f9e (ROB_DEPTH 64)   detailed placement, 19-row band -2.76     -0.006     not run  not run   n/a    102,565      28,444
-cts-8     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -18.8     -0.12      +2.2     not run   n/a    110,837      29,829
-route-4   03d2f9e (ROB_DEPTH 64)   global route, repair, legalize  -425      -482       n/a      0         n/a    n/a          n/a
-route-5   03d2f9e (ROB_DEPTH 64)   detailed route of route-4       -471      -476       -112.9   0         2      n/a          29,878
-eco-1     03d2f9e (ROB_DEPTH 64)   ECO, stopped in its reroute     -234      n/a        +5.0     n/a       n/a    n/a          n/a
-place-11  03d2f9e (ROB_DEPTH 64)   detailed placement, R pins      +0.38     0.000      not run  not run   n/a    103,187      28,498
-cts-9     03d2f9e (ROB_DEPTH 64)   clock tree and repair           -124.5    -1.02      +2.6     not run   n/a    111,319      29,860
-route-6   03d2f9e (ROB_DEPTH 64)   global route, overflow          n/a       n/a        n/a      13        n/a    n/a          n/a
-========  =======================  ==============================  ========  =========  =======  ========  =====  ===========  ==========
+========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+Run       Commit of the RTL       Stage reached                    WNS (ps)  TNS (ns)  Hold     Overflow  DRC  Cells    Area (um2)
+========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+place-1   272bec2 (ROB_DEPTH 96)  placement, repair stopped        -1626     -4102     not run  not run   n/a  91,656   25,632
+place-2   d6a11cc (ROB_DEPTH 64)  detailed placement               -374      -949      not run  not run   n/a  101,182  28,492
+place-3   d6a11cc (ROB_DEPTH 64)  detailed placement               -115      -205      not run  not run   n/a  106,258  28,492
+place-4   b78d2e6 (ROB_DEPTH 64)  detailed placement, SLVT swap    -52.8     -3.6      not run  not run   n/a  106,508  28,732
+place-5   0083182 (ROB_DEPTH 64)  detailed placement               -7.6      -0.008    not run  not run   n/a  102,311  28,354
+place-6   473fb70 (ROB_DEPTH 64)  detailed placement               -0.09     -0.0001   not run  not run   n/a  102,125  28,348
+place-7   03d2f9e (ROB_DEPTH 64)  detailed placement               -7.47     -0.026    not run  not run   n/a  104,329  28,577
+place-8   03d2f9e (ROB_DEPTH 64)  global route, cache columns R0   -7.94     -0.021    not run  33,004    n/a  104,374  28,547
+cts-1     b78d2e6 (ROB_DEPTH 64)  clock tree, stopped              -337      -215      -692     not run   n/a  n/a      n/a
+cts-2     b78d2e6 (ROB_DEPTH 64)  clock tree, stopped in repair    -234      -211      -365     not run   n/a  n/a      n/a
+cts-3     b78d2e6 (ROB_DEPTH 64)  clock tree, script failed        n/a       n/a       n/a      not run   n/a  n/a      n/a
+cts-4     b78d2e6 (ROB_DEPTH 64)  repair, legalization failed      -201      n/a       -73      not run   n/a  n/a      n/a
+cts-5     0083182 (ROB_DEPTH 64)  clock tree and repair            -344      -119      -242     not run   n/a  127,199  30,639
+route-1   0083182 (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      216,203   n/a  127,199  30,639
+cts-6     473fb70 (ROB_DEPTH 64)  clock tree and repair            -33.8     -0.75     +0.4     not run   n/a  110,183  n/a
+route-2   473fb70 (ROB_DEPTH 64)  short global route of cts-6      -171      -200      n/a      21,869    n/a  110,183  n/a
+floor-1   03d2f9e (ROB_DEPTH 64)  eight floorplans, global route   n/a       n/a       not run  1,404     n/a  n/a      n/a
+place-9   03d2f9e (ROB_DEPTH 64)  detailed placement               -3.94     -0.021    not run  2,621     n/a  102,994  28,478
+cts-7     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -13.9     -0.45     +2.9     not run   n/a  110,967  29,824
+route-3   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -392      -148      n/a      0         n/a  n/a      29,874
+place-10  03d2f9e (ROB_DEPTH 64)  detailed placement, 19-row band  -2.76     -0.006    not run  not run   n/a  102,565  28,444
+cts-8     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -18.8     -0.12     +2.2     not run   n/a  110,837  29,829
+route-4   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -482      n/a      0         n/a  n/a      n/a
+route-5   03d2f9e (ROB_DEPTH 64)  detailed route of route-4        -471      -476      -112.9   0         2    n/a      29,878
+eco-1     03d2f9e (ROB_DEPTH 64)  ECO, stopped in its reroute      -234      n/a       +5.0     n/a       n/a  n/a      n/a
+place-11  03d2f9e (ROB_DEPTH 64)  detailed placement, R pins       +0.38     0.000     not run  not run   n/a  103,187  28,498
+cts-9     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -124.5    -1.02     +2.6     not run   n/a  111,319  29,860
+route-6   03d2f9e (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      13        n/a  n/a      n/a
+========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
 database (with port buffers and repair buffers) for the others. Area is the
