@@ -68,6 +68,16 @@ the final database ``clkbuf_6_63_0_clk`` stands at (195.1, 183.1) um, in
 the band of rows above the cache, and drives leaf buffers from x 233 to
 278 um along that band and into the cache channel (the late leaf at
 (245.2, 168.8)), so the tree's branch runs about 85 um east along the
-north edge. The next run should keep such branches short in the tree
-stage and check the latency spread of the tree on the global routes,
-before the detailed route.
+north edge.
+
+The tree stage already leaves these registers late. On cts-8's database,
+at SS with placement parasitics, the mean arrival that the port budgets
+count from is 345.6 ps, and the slot registers behind ``clkbuf_leaf_577``,
+``_578`` and ``_583`` are clocked at 415 to 431 ps: 72 to 86 ps through the
+leaf buffer and its net, and 39 to 41 ps through the clock-gate copy. The
+tree is built with ``-no_insertion_delay``, so it does not allow for the
+gate's delay, and every port register behind a gate starts about 40 ps
+late. Routing added about 20 ps more. The next tree must bring the gated
+port registers to the mean, for example by hanging their gate copies
+higher in the tree, and the tree stage should report the port registers'
+spread, which it does not yet do.
