@@ -102,9 +102,12 @@ Open, in order of work:
   -124.5 ps (cts-9), and its global route still had overflow after 100
   iterations (route-6), with 12% more wire than route-4. The hold repair of the R inputs needs one delay cell of the
   right size per input, or a setup margin.
-- Clock skew and hold on routes. Clock leaves at the fetch unit's slot
-  registers arrive up to 104 ps after the mean (limit 46.9 ps), behind leaf
-  nets of over 50 fF, and hold misses by up to 70 ps at FF (signoff-2).
+- Clock skew and hold. Port registers behind clock-gate copies, the fetch
+  unit's slot registers among them, are clocked up to 104 ps after the
+  mean on routes (limit 46.9 ps) and 70 to 85 ps after it already after
+  the tree, because the tree leaves out the gates' 40 ps and their leaf
+  nets are long; hold misses by up to 70 ps at FF (signoff-2). The same
+  late clocks make the R inputs need hold delay cells.
 - The ECO. On route-5's parasitics it repaired setup from -471 to -234 ps
   and every hold miss, but its incremental reroute of 5,455 nets ran for
   95 minutes without finishing and was stopped (eco-1). With this many
