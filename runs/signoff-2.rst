@@ -77,7 +77,14 @@ count from is 345.6 ps, and the slot registers behind ``clkbuf_leaf_577``,
 leaf buffer and its net, and 39 to 41 ps through the clock-gate copy. The
 tree is built with ``-no_insertion_delay``, so it does not allow for the
 gate's delay, and every port register behind a gate starts about 40 ps
-late. Routing added about 20 ps more. The next tree must bring the gated
-port registers to the mean, for example by hanging their gate copies
-higher in the tree, and the tree stage should report the port registers'
-spread, which it does not yet do.
+late. Routing added about 20 ps more. On cts-9's database the same
+registers are at 442 to 460 ps against a mean of 340.6 ps.
+
+Hanging the gate copies higher in the tree does not help by itself. A
+probe on cts-9's database moved the clock input of each of the 81 gate
+copies that clock slot registers from its leaf net to the input net of
+its leaf buffer, and the registers came out 85 to 100 ps later still
+(seven of them at 521 to 566 ps), since the parent nets then carried all
+those gates over their long wires. The tree has to be built with the
+gates' delay in view, and the tree stage should report the port
+registers' spread, which it does not yet do.
