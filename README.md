@@ -146,6 +146,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | `signoff run signoff/fhc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate, the floorplan check and `signoff run --early` |
 | `make synth floorplan scan pdn place cts route eco finish views` | The flow stages; databases in `build/fhc/STAGE/` |
 | `make signoff` | Every stage to GDS and the views, `signoff run signoff/fhc.toml`, and the project's own checks |
+| `signoff run signoff/fhc.toml -D build=build/NAME` | Sign-off of a database built with `BUILD=build/NAME` |
 | `make model` | The Murphi models of the line-state protocol and the scan pipeline (outside CI) |
 | `make check-scan check-xprop check-vt` | The project's own checks: scan shift through all chains, four-state reset simulation, Vt mix |
 
