@@ -79,6 +79,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The clock tree stays as it is. Setup repair swaps cells in the fan-in of
+# its worst endpoints to SLVT, and that fan-in runs through the launching
+# registers into the tree: in the release run of 7a345e7 it turned seven
+# tree buffers from the root to one leaf into SLVT in the tree stage, which
+# clocked the registers below them up to 34 ps earlier and set the port
+# registers at -37.2 to +39.3 ps of the mean at SS instead of the tree's
+# -23.1 to +34.9 ps (placement parasitics on the global routes). Every
+# driver of a clock net is kept from repair.
+set kept 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Clock net drivers kept from repair: $kept"
+
 # repair
 global_route -start_incremental
 repair_design
