@@ -86,16 +86,19 @@ foreach inst [$block getInsts] {
 # clocked the registers below them up to 34 ps earlier and set the port
 # registers at -37.2 to +39.3 ps of the mean at SS instead of the tree's
 # -23.1 to +34.9 ps (placement parasitics on the global routes). Every
-# driver of a clock net is kept from repair.
+# buffer that drives a clock net is kept from repair. The clock gates are
+# not: their enable and scan-enable nets need buffers, and repair stops
+# (RSZ-3006) on a net whose load it may not touch.
 set kept 0
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+      && ![string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     incr kept
   }
 }
-puts "Clock net drivers kept from repair: $kept"
+puts "Clock buffers kept from repair: $kept"
 
 # repair
 global_route -start_incremental
