@@ -184,10 +184,11 @@ bench-far-spread:
 	  | tee $(BUILD)/bench/far_spread.log
 	grep -q "BENCH PASS" $(BUILD)/bench/far_spread.log
 
-# Clock arrival at the registers after the tree, one corner a session
+# Clock arrival at the registers at the end of the tree stage, after its
+# repair (which once changed the tree, L11), one corner a session
 clock-report: $(BUILD)/cts/$(DESIGN).odb
 	for corner in SS TT FF; do \
-	  REPORT_DB=$(BUILD)/cts/tree.odb CORNER=$$corner $(OPENROAD) flow/clock_report.tcl \
+	  REPORT_DB=$(BUILD)/cts/$(DESIGN).odb CORNER=$$corner $(OPENROAD) flow/clock_report.tcl \
 	    > $(BUILD)/cts/clock_$$corner.rpt 2>&1 || { tail -20 $(BUILD)/cts/clock_$$corner.rpt; exit 1; }; \
 	  grep -v '^\[INFO' $(BUILD)/cts/clock_$$corner.rpt; \
 	done

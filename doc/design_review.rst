@@ -218,7 +218,8 @@ Review of the routed design
 ---------------------------
 
 A review of the first routed database (route-5) and its sign-off run
-(signoff-2) found eight cases where the layout, not the plan, fell short.
+(signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
+later runs added L9 to L11.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -342,3 +343,18 @@ Each is followed to a run that shows the cause and the fix.
        now allows congestion, which the detailed router resolves.
      - The flags checked on the tree database (111 moved cells, 8 s); not
        yet run on a routed database.
+   * - L11
+     - The port registers move from -23.1..+34.9 ps of the mean at SS
+       after the tree to -37.7..+39.5 ps at the end of the tree stage, and
+       the worst path on the global routes has 110 ps of clock skew against
+       it (signoff-3's routing stage, -37.4 ps).
+     - High
+     - Setup repair's VT swap took the fan-in of its worst endpoints,
+       which runs through the launching registers into the tree, and
+       turned seven tree buffers from the root to one leaf into SLVT. Every
+       buffer that drives a clock net is now kept from repair
+       (``dont_touch``) from the tree on; the clock gates are not, since
+       their enable nets need buffers.
+     - cts-15: port registers -23.2..+35.0 ps at SS at the end of the
+       stage, no SLVT tree buffer, setup -18.2 ps. ``make clock-report``
+       now reads the stage's final database.

@@ -491,6 +491,27 @@ if {$step eq "tree"} {
   puts "After the tree"
   reports
 
+  # The tree stays as built. Setup repair swaps cells in the fan-in of its
+  # worst endpoints to SLVT, and that fan-in runs through the launching
+  # registers into the tree: in the release run of 7a345e7 it turned seven
+  # tree buffers from the root to one leaf into SLVT here, which clocked the
+  # registers below them up to 34 ps earlier and set the port registers at
+  # -37.2 to +39.3 ps of the mean at SS instead of the tree's -23.1 to
+  # +34.9 ps. Every buffer that drives a clock net is kept from repair, in
+  # this stage and the later ones (the mark is kept in the database). The
+  # clock gates are not: their enable and scan-enable nets need buffers,
+  # and repair stops (RSZ-3006) on a net whose load it may not touch.
+  set kept 0
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "Clock buffers kept from repair: $kept"
+
   # setup repair
   repair_design
   repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations

@@ -50,6 +50,7 @@ cts-13    03d2f9e (ROB_DEPTH 64)  clock tree and repair            -16.4     -0.
 route-10  03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36.5     -132.5   0         n/a  n/a      29,958
 route-11  03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
 cts-14    03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
+cts-15    03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
 ========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -136,6 +137,9 @@ The records:
 * ``cts-14.rst``: early registers behind a second leaf delay buffer; port
   registers within -23.1 and +34.9 ps at SS after the tree (cts-13: -29.6
   and +35.4), -17.7 ps after the first repair (cts-13: -15.9).
+* ``cts-15.rst``: setup repair had turned seven tree buffers into SLVT
+  (port registers -37.7..+39.5 ps at SS at the end of the stage); with the
+  clock buffers kept from repair -23.2..+35.0 ps and -18.2 ps setup.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
