@@ -51,6 +51,7 @@ route-10  03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36
 route-11  03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
 cts-14    03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
 cts-15    03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
+route-13  03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
 ========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -140,6 +141,8 @@ The records:
 * ``cts-15.rst``: setup repair had turned seven tree buffers into SLVT
   (port registers -37.7..+39.5 ps at SS at the end of the stage); with the
   clock buffers kept from repair -23.2..+35.0 ps and -18.2 ps setup.
+* ``route-13.rst``: the routing stage of cts-15: -50.9 ps, TNS -5.59 ns,
+  146 slew pins, against -37.4 ps and -1.77 ns with the SLVT branch.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.

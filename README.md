@@ -58,6 +58,14 @@ incremental route (route-10):
   instead, as in the first global route; the stage then ends at -23.0 ps,
   TNS -1.08 ns, with 88 pins over the slew limit, mostly clock-gate enables
   (route-11).
+- Setup repair in the tree stage had turned seven tree buffers, from the
+  root down one branch, into SLVT: it swaps the fan-in of its worst
+  endpoints, and that fan-in runs through the launching registers into
+  the tree. The port registers then lay at -37.7 to +39.5 ps of the mean
+  at SS at the end of the stage, and the worst path on the global routes
+  carried 110 ps of skew against it. The clock buffers are now kept from
+  repair from the tree on: -23.2 to +35.0 ps and -18.2 ps of setup at the
+  end of the stage (cts-15).
 - The ECO's incremental route on the routed block now allows congestion,
   since without it the router tears up the wires of every net through an
   overflowing tile for up to 31 rounds and then stops with an error (eco-1
