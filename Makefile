@@ -15,9 +15,9 @@ RUN = flock $(BUILD)/.lock taskset -c $(CPUS) /usr/bin/time -f "%e s elapsed, %M
 YOSYS := yosys -q -c
 THREADS ?= 6
 export THREADS
-# The detailed router holds about 44 GB at its peak. Its address space is
-# capped in the route and ECO stages (the ECO can route the whole block
-# again), so that a larger run fails alone instead of taking the machine.
+# The detailed router holds about 40 GB at its peak. Its address space is
+# capped in the route stage, so that a larger run fails alone instead of
+# taking the machine.
 ROUTE_MEMORY_GB ?= 46
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -110,9 +110,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
 	mkdir -p $(@D)
-	$(RUN) $(@D)/time.txt prlimit --as=$$(($(ROUTE_MEMORY_GB) << 30)) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }
-	cat $(@D)/time.txt
+	ECO_STEP=apply $(RUN) $(@D)/time_apply.txt $(OPENROAD) flow/eco.tcl > $(@D)/apply.log 2>&1 \
+	  || { tail -40 $(@D)/apply.log; exit 1; }
+	cat $(@D)/time.txt $(@D)/time_apply.txt
 
 # final database, netlist and parasitics, then the GDS
 LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L11.
+later runs added L9 to L12.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -358,3 +358,19 @@ Each is followed to a run that shows the cause and the fix.
      - cts-15: port registers -23.2..+35.0 ps at SS at the end of the
        stage, no SLVT tree buffer, setup -18.2 ps. ``make clock-report``
        now reads the stage's final database.
+   * - L12
+     - The ECO stops in its detailed route, out of memory (eco-2), and
+       after extraction the routed database misses setup by 85.2 ps
+       where its global routes showed 37.4 ps.
+     - High
+     - The detailed router routes the whole block again after an ECO,
+       whatever the number of changed nets, and needs its 38 GB on top of
+       the timer's 9 GB. Repair that adds cells therefore belongs before
+       the detailed route, on global-route parasitics close to the
+       extraction; after the route only changes that keep every pin in
+       place (threshold swaps, which share the cell's layout) are made
+       without routing again.
+     - eco-2 (1,305 touched nets, track assignment of every net, 47.5 GB
+       at the abort); eco-3, the ECO as threshold swaps on the same
+       database: -85.2 to -32.2 ps. Setup on the global routes still reads
+       48 ps better than the extraction; open.

@@ -52,6 +52,8 @@ route-11  03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.
 cts-14    03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
 cts-15    03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
 route-13  03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
+eco-2     03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
+eco-3     03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
 ========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -143,6 +145,11 @@ The records:
   clock buffers kept from repair -23.2..+35.0 ps and -18.2 ps setup.
 * ``route-13.rst``: the routing stage of cts-15: -50.9 ps, TNS -5.59 ns,
   146 slew pins, against -37.4 ps and -1.77 ns with the SLVT branch.
+* ``eco-2.rst``: the release run's ECO: -85.2 ps extracted (-37.4 ps on
+  its global routes); after a repair that touched 1,305 nets the detailed
+  router routed the whole block again and ran out of memory.
+* ``eco-3.rst``: the ECO as threshold swaps that keep every wire: -85.2 to
+  -32.2 ps, TNS -26.0 to -0.94 ns, 5,322 cells, 12 minutes.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.

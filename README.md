@@ -143,7 +143,7 @@ detailed routing, GDS and the hand-off package, with a whole sign-off run of
 a routed database (signoff-2). Every flow stage has a script and a make
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
-routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L11)
+routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L12)
 follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of d8284b4 with an empty HOME
 in 39 minutes on three cores beside a detailed route (route-12 gives the
 run).
