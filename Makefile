@@ -213,10 +213,12 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 
-# The whole build to GDS and views, sign-off, and the project's own checks
+# The whole build to GDS and views, sign-off, and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-scan SCAN_DESIGN=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-vt || status=1; \

@@ -42,8 +42,10 @@ to 13 beside the sign-off run::
 -26.04 to -0.94 ns. The hold figure is that of a session with both corners
 loaded, in which the clock of ``cfg_clk`` mixes the corners (cts-2); the
 sign-off's own hold check at FF on the same routed database before the
-swaps gave -7.4 ps (signoff-3). The hold effect of the swaps at FF alone
-was not measured here.
+swaps gave -7.4 ps (signoff-3). With the fast corner alone in mode
+``func``, on the same extraction, hold is -7.38 ps with 48 failing
+endpoints both before and after the swaps (the worst at a literal macro's
+``wdata_in[29]`` and at scan inputs of the fetch unit's ``tag_q``).
 
 A scratch trial on the same database that swapped, in one pass, every LVT
 cell whose output has negative setup slack (4,446 cells, 1,123 s) reached
