@@ -10,27 +10,26 @@ ports and registers are specified in [doc/interface.rst](doc/interface.rst),
 the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout of the frozen RTL (route-9)](runs/img/route.png)
+![routed layout of the release run of 7a345e7 (signoff-3)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. The last whole sign-off run of a
-routed database (signoff-2, on route-5 without an ECO) passes the checks of
-function, equivalence, structure, placement, grid, macros, DRC, LVS,
-parasitics, power and constraints, the project's own scan and Vt checks on
-the final database, and its X check on the synthesized netlist. Routing has
-no open net and two M4 spacing markers. That run misses on timing (setup
--471 ps at SS, hold -70 ps at FF), clock port skew (104 ps) and slew,
-electrical limits and static drop (3.60% on VDD, 3.55% on VSS), and each
-miss stands in `signoff/pending`.
+its bench, coverage and mutant checks. The last whole sign-off run is
+signoff-3: `make signoff` from a clean clone of 7a345e7 (brought to
+602038e, which changes only the ECO script, before its ECO stage), whose
+ECO ran out of memory (eco-2), so the run went on with `ECO_REPAIR=off`
+on its routed database. It passes function, equivalence, structure,
+placement, grid, macros, routing (no marker, open or short), DRC, LVS,
+parasitics, power, static drop (2.19% on VDD, 2.37% on VSS), clocks (port
+skew 46.58 ps against 46.875 ps, clock slew 42.3 ps), constraints and the
+project's own scan, X, Vt and floorplan checks. It misses setup at SS
+(-85.2 ps, TNS -26.0 ns; met at TT and FF), hold at FF by 7.4 ps and at
+TT in `shift` by 2.3 ps, and the slew limit on 256 pins at SS, and its
+recorded figures were still those of signoff-2. Those misses stand in
+`signoff/pending`. The ECO now swaps the cells of failing paths to their
+SLVT twins, which keeps every wire; on signoff-3's routed database it
+reaches -32.2 ps and TNS -0.94 ns (eco-3), with hold unchanged.
 
-Since then the causes have been found and changed in the scripts, and each
-change judged before routing. One database with the changes up to cts-11
-has been detail-routed (route-9); none has had an ECO or a sign-off run
-yet, and the flow of the current commit has been judged up to its global
-routes (cts-14 for the tree, route-11 for the routing stage). A release run (`make signoff` on a clean clone of
-3329389) reproduced place-12 and cts-13 to the picosecond and was stopped
-in its detailed route, whose input had lost 80 ps to the routing stage's
-incremental route (route-10):
+The causes found since signoff-2, each judged before routing:
 
 - The clock tree keeps its branch points where the tree wants them and
   legalizes them, instead of letting the builder set them on the cache
@@ -66,23 +65,25 @@ incremental route (route-10):
   carried 110 ps of skew against it. The clock buffers are now kept from
   repair from the tree on: -23.2 to +35.0 ps and -18.2 ps of setup at the
   end of the stage (cts-15).
-- The ECO's incremental route on the routed block now allows congestion,
-  since without it the router tears up the wires of every net through an
-  overflowing tile for up to 31 rounds and then stops with an error (eco-1
-  ran 95 minutes in it).
+- The detailed router of this OpenROAD routes the whole block again after
+  an ECO that adds or moves cells, and in the ECO's session, beside the
+  timer, it ran out of memory (eco-2). The ECO now only swaps the cells of
+  failing setup paths to their SLVT twins, which share the LVT cells'
+  layout, and applies the list to the routed database in a session of its
+  own: -85.2 to -32.2 ps on signoff-3's database (eco-3). On that database
+  the global routes had read 48 ps better than the extraction.
 - The grid has 2.0 um M8 and M9 straps every 7.2 um and denser straps over
   the tag and literal macros. Built again on signoff-2's database it drops
-  1.91% on VDD and 2.12% on VSS (ir-1).
+  1.91% on VDD and 2.12% on VSS (ir-1); on signoff-3's routed database
+  2.19% and 2.37%.
 - The detailed route's memory (45 GB) came from a V1 cut every 36 nm along
   the rails; they are now joined every 0.216 um, and the route's address
   space is capped. The detailed route of the current flow (route-9) held
   22 MB a finished worker instead of 31 MB and peaked at 39.4 GB (route-5:
   45.6 GB).
-- That detailed route (route-9, tree of cts-11) ends with no router marker
-  (route-5: two M4 markers). Extracted before any ECO it misses setup by
-  140.2 ps at SS on a select net of the near history, with 435 slew pins;
-  its port registers lie within -46.1 and +18.9 ps of the mean at SS (window
-  46.9 ps), and one register's clock slew is 109.4 ps at TT.
+- The detailed route of the current flow (signoff-3) ends with no marker
+  after 17 passes in 2.5 hours at 37.8 GB on eight threads (route-5: two
+  M4 markers).
 
 ## Targets and results
 
@@ -101,7 +102,11 @@ built again. *place-12*, *cts-11* and *route-8* are the flow of 07b1170
 *cts-13* the tree with late registers taken off their leaf delay buffers,
 *route-9* the detailed route of route-8, *route-10* the routing stage of
 cts-13 in the stopped release run, *route-11* the routing stage of 582ce4a
-on the same tree, and *far-spread-1* the bench's
+on the same tree, *signoff-3* the release run of 7a345e7 (602038e from its
+ECO on) with `ECO_REPAIR=off` after its ECO ran out of memory (eco-2),
+*eco-3* the threshold-swap ECO of cb18d4c on signoff-3's routed database,
+*cts-15* and *route-13* the tree stage with the clock buffers kept from
+repair (72ee384) and its routing stage, and *far-spread-1* the bench's
 spread-latency test. *signoff-1* was the whole sign-off run on the unrouted database
 of RTL 0083182. Everything rests on the SRAMs' typical-only Liberty views
 with a 10% derate, so every timing figure is an estimate.
@@ -116,21 +121,21 @@ with a 10% derate, so every timing figure is an estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -471 ps at SS, -241 ps at TT, -182 ps at FF (5,199 endpoints at SS); hold -59 to -70 ps in both modes (756 endpoints at FF). Current flow: -16.4 ps after the tree (cts-13), -23.0 ps on global routes after repair, TNS -1.08 ns (route-11) | signoff-2, cts-13, route-11 | open |
-| Routing | no overflow, no open net | no overflow, no open net, no short; two M4 spacing markers between abutted cache macros (route-5, signoff-2); no router marker on route-9 | route-5, signoff-2, route-9 | open until sign-off's routing check runs on a routed database of the current flow |
-| Cells | about 50,000 (ceiling 100,000) | 92,279 synthesized, 102,565 placed, 111,063 in the final database | place-10, signoff-2 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 5.6% of 111,063 cells | signoff-2's final database, `make check-vt` | met |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -85.2 ps at SS on 1,257 endpoints (TNS -26.0 ns), +88.7 ps at TT, +135.5 ps at FF; hold -7.4 ps at FF in `func` (46 endpoints) and `shift` (84), -2.3 ps at TT in `shift` (signoff-3, no ECO repair). The threshold-swap ECO on the same database: -32.2 ps at SS, TNS -0.94 ns, hold at FF unchanged (eco-3) | signoff-3, eco-3 | open |
+| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker; 1,268,374 um of wire on M2 to M7 | signoff-3 | met |
+| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,241 placed in the final database | signoff-3 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 7.8% of the standard cells | signoff-3's final database, `make check-vt` | met |
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
 | Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
 | Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,086 clock gates | signoff-2's final database, `make check-scan` | met |
-| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | route-5 | met |
-| Clock skew at port registers, clock slew | at most 46.9 ps, 60 ps | 104 ps at SS on 383 of 2,784 port registers; 110.8 ps slew at TT on 11 pins (signoff-2). After the tree, on placement parasitics, port registers within -38.7 and +35.9 ps of the mean at SS, largest slew 36.4 ps at TT (cts-10); -29.6 and +35.3 ps at SS (cts-11) | signoff-2, cts-10, cts-11 | open; the new tree is not yet routed |
-| Slew and capacitance | Liberty and 320 ps | 1,213 pins over the slew limit at SS, 3 over capacitance (signoff-2); 88 slew pins (420.9 ps at most, 61 of them clock-gate enables) on global routes after repair (route-11) | signoff-2, route-11 | open |
-| Static IR drop | at most 3% per rail | VDD 3.60% at a tag macro, VSS 3.55% at a literal macro (signoff-2); with the current grid built again on that database 1.91% and 2.12% (ir-1) | signoff-2, ir-1 | open until a database routed with the grid is checked |
-| Control outputs known after reset | no X | pass | signoff-2's synthesized netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-2 | met |
-| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows); the router left two M4 spacing markers between abutted cache macros | signoff-2, route-5 | met in sign-off; the markers are fixed in the floorplan of b65d28d, not yet rerouted |
+| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-3's final database, `make check-scan` | met |
+| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 46.58 ps at SS (worst `u_near_hist.write_row[0][17]`, early), 31.3 ps at TT, 22.0 ps at FF; clock slew 42.3 ps at TT | signoff-3 | met, by 0.3 ps at SS; the branch that made that register early is no longer made SLVT (cts-15) |
+| Slew and capacitance | Liberty and 320 ps | 256 pins over the slew limit at SS, 59 at TT, 93 at FF, mostly scan-enable pins of clock-gate copies (435 ps); no capacitance miss | signoff-3 | open |
+| Static IR drop | at most 3% per rail | VDD 2.19% at the tag macro `u_tags_high`, VSS 2.37% at a tree buffer | signoff-3 | met |
+| Control outputs known after reset | no X | pass | signoff-3's synthesized netlist, `make check-xprop` | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-3 | met |
+| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows) | signoff-3 | met |
 
 ## What is closed and what is open
 
@@ -140,7 +145,8 @@ frozen at 03d2f9e with the outline derived from it, the bench with its
 reference model and directed tests for every review finding, coverage and
 mutants above their bars, constraints for both modes, and the flow through
 detailed routing, GDS and the hand-off package, with a whole sign-off run of
-a routed database (signoff-2). Every flow stage has a script and a make
+the current flow's routed database from a clean clone (signoff-3), where
+routing, static drop and the clock checks now pass. Every flow stage has a script and a make
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
 routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L12)
@@ -150,33 +156,33 @@ run).
 
 Open, in order of work:
 
-- Setup on the routes. The routing stage of the current flow ends at
-  -23.0 ps at SS, TNS -1.08 ns (route-11), on paths from the fetch unit's
-  `commit_q` to `state_q`, whose launching register is clocked 48 ps after
-  the capturing one, and in the copy unit from `copy_started`. The
-  detailed route of route-8's older database, extracted, missed by 140.2
-  ps on a buffered select net of the near history that the global routes
-  did not show, with 435 slew pins (route-9); the ECO repairs on extracted
-  parasitics, and has not yet run to its end on any routed database.
-- Clock skew and slew on routes. The tree meets the port window on
-  placement parasitics with 8 to 11 ps to spare at SS (cts-10); the routed
-  tree of cts-8 added 20 to 30 ps to the late registers, so the margin may
-  not hold. Single ROB registers reached 110.8 ps of clock slew on routes
-  (signoff-2) against 36.4 ps estimated.
+- Setup at SS on the routes: -85.2 ps extracted on signoff-3's routed
+  database, against -37.4 ps on its global routes; the threshold-swap ECO
+  reaches -32.2 ps (eco-3), and the paths left, in the fetch unit, are
+  already SLVT. The repair before the detailed route works on global-route
+  parasitics that read 48 ps too well there; wire capacitance alone is
+  about 10% low on nets above 3 fF (eco-2), and the rest is not yet
+  separated. The ECO cannot add cells without a whole detailed route
+  (eco-2, L12).
+- Hold: -7.4 ps at FF and -2.3 ps at TT in `shift`, at scan inputs and a
+  literal macro's write data (signoff-3), after the tree stage's repair;
+  no hold repair runs after the tree stage.
+- Slew: 256 pins at SS, mostly the scan-enable pins of clock-gate copies,
+  which the routing stage's repair on global routes leaves at 61 pins.
+- Tree skew: with the clock buffers kept from repair (cts-15) the tree is
+  as built, but paths from late gated registers to early ungated ones
+  then limit the routing stage at -50.9 ps (route-13); the port skew of
+  signoff-3 passed by 0.3 ps on the older tree.
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
-- The ECO on the routed database (eco-1 stopped in its incremental route;
-  the route now allows congestion and leaves it to the detailed router).
-- No release run: `make signoff` from a clean checkout takes about six
-  and a half hours at the current stage times, against the eight of a
-  working session, and the one started on 3329389 was stopped (route-10).
-- Static drop on a database routed with the new grid (ir-1 is a probe).
-- The two M4 spacing markers of route-5, fixed in the floorplan but not yet
-  routed.
-- Placed cells exceed 100,000 by 3%, and the final database holds
-  111,063 standard cells with the tree and hold cells; the synthesized
-  count is within it.
+- The release: a clean `make signoff` takes about five hours at the
+  measured stage times (detailed route 2.5 hours); signoff-3's ECO ran out
+  of memory and its sign-off ran without the ECO's repair. The ECO of this
+  commit has run on a copy of that routed database only.
+- Placed cells exceed 100,000: the final database holds 111,241
+  standard cells with the tree, repair and hold cells; the synthesized
+  count (92,265) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
   (9.15 B/cycle), but falls to 3.50 B/cycle with reads due 200 to 400
   cycles after their request (bench test `far_spread`, seed 1, `make
@@ -203,8 +209,8 @@ timer read them, the macro plan, pin, strap, bump and keep-out tables, the
 clock arrivals, the scan chains and a `MANIFEST.txt` with a line on each
 file. The models rest on the SRAMs' typical-only views and are estimates.
 [doc/integration.rst](doc/integration.rst) tells the top level how to
-place, power, clock, reset, test and time the block. The package has so far
-been built from signoff-2's database only.
+place, power, clock, reset, test and time the block. The package was last
+built from signoff-3's final database.
 
 ## Using the repository
 
@@ -225,6 +231,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-faults` | Each own check on a deliberately broken input, where it must fail |
 | `make bench-far-spread` | The bench's `far_spread` test (far stream with reads due 200 to 400 cycles after their request) on the bench that the sign-off builds |
 | `make clock-report` | Clock arrival at the registers after the tree, at SS, TT and FF |
+| `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
 
 `build/` is a scratch folder; every result is rebuilt by `make` from the
