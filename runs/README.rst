@@ -7,54 +7,55 @@ flops, clock gates, 5% OCV, 10% on the macros, 28 ps uncertainty), ideal
 clocks and placement parasitics. Hold, overflow and DRC are not reached
 before the clock tree and routing.
 
-========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
-Run       Commit of the RTL       Stage reached                    WNS (ps)  TNS (ns)  Hold     Overflow  DRC  Cells    Area (um2)
-========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
-place-1   272bec2 (ROB_DEPTH 96)  placement, repair stopped        -1626     -4102     not run  not run   n/a  91,656   25,632
-place-2   d6a11cc (ROB_DEPTH 64)  detailed placement               -374      -949      not run  not run   n/a  101,182  28,492
-place-3   d6a11cc (ROB_DEPTH 64)  detailed placement               -115      -205      not run  not run   n/a  106,258  28,492
-place-4   b78d2e6 (ROB_DEPTH 64)  detailed placement, SLVT swap    -52.8     -3.6      not run  not run   n/a  106,508  28,732
-place-5   0083182 (ROB_DEPTH 64)  detailed placement               -7.6      -0.008    not run  not run   n/a  102,311  28,354
-place-6   473fb70 (ROB_DEPTH 64)  detailed placement               -0.09     -0.0001   not run  not run   n/a  102,125  28,348
-place-7   03d2f9e (ROB_DEPTH 64)  detailed placement               -7.47     -0.026    not run  not run   n/a  104,329  28,577
-place-8   03d2f9e (ROB_DEPTH 64)  global route, cache columns R0   -7.94     -0.021    not run  33,004    n/a  104,374  28,547
-cts-1     b78d2e6 (ROB_DEPTH 64)  clock tree, stopped              -337      -215      -692     not run   n/a  n/a      n/a
-cts-2     b78d2e6 (ROB_DEPTH 64)  clock tree, stopped in repair    -234      -211      -365     not run   n/a  n/a      n/a
-cts-3     b78d2e6 (ROB_DEPTH 64)  clock tree, script failed        n/a       n/a       n/a      not run   n/a  n/a      n/a
-cts-4     b78d2e6 (ROB_DEPTH 64)  repair, legalization failed      -201      n/a       -73      not run   n/a  n/a      n/a
-cts-5     0083182 (ROB_DEPTH 64)  clock tree and repair            -344      -119      -242     not run   n/a  127,199  30,639
-route-1   0083182 (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      216,203   n/a  127,199  30,639
-cts-6     473fb70 (ROB_DEPTH 64)  clock tree and repair            -33.8     -0.75     +0.4     not run   n/a  110,183  n/a
-route-2   473fb70 (ROB_DEPTH 64)  short global route of cts-6      -171      -200      n/a      21,869    n/a  110,183  n/a
-floor-1   03d2f9e (ROB_DEPTH 64)  eight floorplans, global route   n/a       n/a       not run  1,404     n/a  n/a      n/a
-place-9   03d2f9e (ROB_DEPTH 64)  detailed placement               -3.94     -0.021    not run  2,621     n/a  102,994  28,478
-cts-7     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -13.9     -0.45     +2.9     not run   n/a  110,967  29,824
-route-3   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -392      -148      n/a      0         n/a  n/a      29,874
-place-10  03d2f9e (ROB_DEPTH 64)  detailed placement, 19-row band  -2.76     -0.006    not run  not run   n/a  102,565  28,444
-cts-8     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -18.8     -0.12     +2.2     not run   n/a  110,837  29,829
-route-4   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -482      n/a      0         n/a  n/a      n/a
-route-5   03d2f9e (ROB_DEPTH 64)  detailed route of route-4        -471      -476      -112.9   0         2    n/a      29,878
-eco-1     03d2f9e (ROB_DEPTH 64)  ECO, stopped in its reroute      -234      n/a       +5.0     n/a       n/a  n/a      n/a
-place-11  03d2f9e (ROB_DEPTH 64)  detailed placement, R pins       +0.38     0.000     not run  not run   n/a  103,187  28,498
-cts-9     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -124.5    -1.02     +2.6     not run   n/a  111,319  29,860
-route-6   03d2f9e (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      13        n/a  n/a      n/a
-cts-10    03d2f9e (ROB_DEPTH 64)  clock tree and repair            -17.1     -0.40     +1.9     not run   n/a  110,766  29,804
-route-7   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -27.0     -133.6   0         n/a  n/a      29,906
-place-12  03d2f9e (ROB_DEPTH 64)  detailed placement, wider band   +1.18     0.000     not run  not run   n/a  103,256  28,519
-cts-11    03d2f9e (ROB_DEPTH 64)  clock tree and repair            -35.7     -0.98     -8.4     not run   n/a  110,997  29,859
-route-8   03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -55.7     -9.47     -131.1   0         n/a  n/a      n/a
-route-9   03d2f9e (ROB_DEPTH 64)  detailed route of route-8        -140.2    -79.4     -124.0   0         0    n/a      n/a
-place-13  03d2f9e (ROB_DEPTH 64)  placement, band reserve          -13.7     -0.28     not run  not run   n/a  n/a      28,532
-cts-12    03d2f9e (ROB_DEPTH 64)  clock tree and repair            -62.5     -15.3     +2.4     not run   n/a  n/a      n/a
-cts-13    03d2f9e (ROB_DEPTH 64)  clock tree and repair            -16.4     -0.44     +2.8     not run   n/a  n/a      29,862
-route-10  03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36.5     -132.5   0         n/a  n/a      29,958
-route-11  03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
-cts-14    03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
-cts-15    03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
-route-13  03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
-eco-2     03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
-eco-3     03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
-========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+Run        Commit of the RTL       Stage reached                    WNS (ps)  TNS (ns)  Hold     Overflow  DRC  Cells    Area (um2)
+=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+place-1    272bec2 (ROB_DEPTH 96)  placement, repair stopped        -1626     -4102     not run  not run   n/a  91,656   25,632
+place-2    d6a11cc (ROB_DEPTH 64)  detailed placement               -374      -949      not run  not run   n/a  101,182  28,492
+place-3    d6a11cc (ROB_DEPTH 64)  detailed placement               -115      -205      not run  not run   n/a  106,258  28,492
+place-4    b78d2e6 (ROB_DEPTH 64)  detailed placement, SLVT swap    -52.8     -3.6      not run  not run   n/a  106,508  28,732
+place-5    0083182 (ROB_DEPTH 64)  detailed placement               -7.6      -0.008    not run  not run   n/a  102,311  28,354
+place-6    473fb70 (ROB_DEPTH 64)  detailed placement               -0.09     -0.0001   not run  not run   n/a  102,125  28,348
+place-7    03d2f9e (ROB_DEPTH 64)  detailed placement               -7.47     -0.026    not run  not run   n/a  104,329  28,577
+place-8    03d2f9e (ROB_DEPTH 64)  global route, cache columns R0   -7.94     -0.021    not run  33,004    n/a  104,374  28,547
+cts-1      b78d2e6 (ROB_DEPTH 64)  clock tree, stopped              -337      -215      -692     not run   n/a  n/a      n/a
+cts-2      b78d2e6 (ROB_DEPTH 64)  clock tree, stopped in repair    -234      -211      -365     not run   n/a  n/a      n/a
+cts-3      b78d2e6 (ROB_DEPTH 64)  clock tree, script failed        n/a       n/a       n/a      not run   n/a  n/a      n/a
+cts-4      b78d2e6 (ROB_DEPTH 64)  repair, legalization failed      -201      n/a       -73      not run   n/a  n/a      n/a
+cts-5      0083182 (ROB_DEPTH 64)  clock tree and repair            -344      -119      -242     not run   n/a  127,199  30,639
+route-1    0083182 (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      216,203   n/a  127,199  30,639
+cts-6      473fb70 (ROB_DEPTH 64)  clock tree and repair            -33.8     -0.75     +0.4     not run   n/a  110,183  n/a
+route-2    473fb70 (ROB_DEPTH 64)  short global route of cts-6      -171      -200      n/a      21,869    n/a  110,183  n/a
+floor-1    03d2f9e (ROB_DEPTH 64)  eight floorplans, global route   n/a       n/a       not run  1,404     n/a  n/a      n/a
+place-9    03d2f9e (ROB_DEPTH 64)  detailed placement               -3.94     -0.021    not run  2,621     n/a  102,994  28,478
+cts-7      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -13.9     -0.45     +2.9     not run   n/a  110,967  29,824
+route-3    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -392      -148      n/a      0         n/a  n/a      29,874
+place-10   03d2f9e (ROB_DEPTH 64)  detailed placement, 19-row band  -2.76     -0.006    not run  not run   n/a  102,565  28,444
+cts-8      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -18.8     -0.12     +2.2     not run   n/a  110,837  29,829
+route-4    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -482      n/a      0         n/a  n/a      n/a
+route-5    03d2f9e (ROB_DEPTH 64)  detailed route of route-4        -471      -476      -112.9   0         2    n/a      29,878
+eco-1      03d2f9e (ROB_DEPTH 64)  ECO, stopped in its reroute      -234      n/a       +5.0     n/a       n/a  n/a      n/a
+place-11   03d2f9e (ROB_DEPTH 64)  detailed placement, R pins       +0.38     0.000     not run  not run   n/a  103,187  28,498
+cts-9      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -124.5    -1.02     +2.6     not run   n/a  111,319  29,860
+route-6    03d2f9e (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      13        n/a  n/a      n/a
+cts-10     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -17.1     -0.40     +1.9     not run   n/a  110,766  29,804
+route-7    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -27.0     -133.6   0         n/a  n/a      29,906
+place-12   03d2f9e (ROB_DEPTH 64)  detailed placement, wider band   +1.18     0.000     not run  not run   n/a  103,256  28,519
+cts-11     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -35.7     -0.98     -8.4     not run   n/a  110,997  29,859
+route-8    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -55.7     -9.47     -131.1   0         n/a  n/a      n/a
+route-9    03d2f9e (ROB_DEPTH 64)  detailed route of route-8        -140.2    -79.4     -124.0   0         0    n/a      n/a
+place-13   03d2f9e (ROB_DEPTH 64)  placement, band reserve          -13.7     -0.28     not run  not run   n/a  n/a      28,532
+cts-12     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -62.5     -15.3     +2.4     not run   n/a  n/a      n/a
+cts-13     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -16.4     -0.44     +2.8     not run   n/a  n/a      29,862
+route-10   03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36.5     -132.5   0         n/a  n/a      29,958
+route-11   03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
+cts-14     03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
+cts-15     03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
+route-13   03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
+eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
+eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
+signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
+=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
 database (with port buffers and repair buffers) for the others. Area is the
@@ -150,6 +151,13 @@ The records:
   router routed the whole block again and ran out of memory.
 * ``eco-3.rst``: the ECO as threshold swaps that keep every wire: -85.2 to
   -32.2 ps, TNS -26.0 to -0.94 ns, 5,322 cells, 12 minutes.
+* ``signoff-3.rst``: the release run of 7a345e7 with ``ECO_REPAIR=off``
+  after its ECO ran out of memory; routing, static drop and clocks pass;
+  setup -85.2 ps at SS, hold -7.4 ps, 256 slew pins (summary in
+  ``signoff-3.txt``).
+* ``calib-1.rst``: global-route parasitics against the extraction of
+  signoff-3's database: wire capacitance about 10% low above 1 fF, 20 to
+  30% on the worst path's long nets.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
