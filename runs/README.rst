@@ -52,7 +52,7 @@ route-11   03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1
 cts-14     03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
 cts-15     03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
 route-13   03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
-route-14   03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1   -41.2     -5.50     -131.2   0         n/a  n/a      n/a
+route-14   03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1    -41.2     -5.50     -131.2   0         n/a  n/a      n/a
 eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
 eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
 signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910

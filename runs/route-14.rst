@@ -11,16 +11,16 @@ extraction's TNS. Not in the flow yet.
 Both routing stages read on both scales (``estimate_parasitics
 -global_routing`` on each stage's final database, slow corner alone):
 
-==========================  ===================  ===================
-Figure                      route-13 (repair on  route-14 (repair on
-                            the nominal scale)   the 1.1 scale)
-==========================  ===================  ===================
-After the first route, 1.1  not measured         -66.92 ps, -30.82 ns
-End, nominal scale          -50.93 ps, -5.59 ns  -41.16 ps, -5.50 ns
-End, 1.1 scale              -80.61 ps, -31.39 ns -55.27 ps, -14.49 ns
-Largest legalization move   2.7 um               7.9 um
-Slew pins after the stage   146                  205
-==========================  ===================  ===================
+==========================  =====================  =====================
+Figure                      route-13 (repair on    route-14 (repair on
+                            the nominal scale)     the 1.1 scale)
+==========================  =====================  =====================
+After the first route, 1.1  not measured           -66.92 ps, -30.82 ns
+End, nominal scale          -50.93 ps, -5.59 ns    -41.16 ps, -5.50 ns
+End, 1.1 scale              -80.61 ps, -31.39 ns   -55.27 ps, -14.49 ns
+Largest legalization move   2.7 um                 7.9 um
+Slew pins after the stage   146                    205
+==========================  =====================  =====================
 
 Repairing on the scaled figures leaves the database 25 ps and 17 ns better
 on the scale that stands nearer the extraction, and 10 ps better on the
