@@ -56,6 +56,7 @@ route-14   03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1    -41.2     -5
 eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
 eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
 signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
+signoff-4  03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0.93     -7.4     0         0    111,241  29,910
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -156,6 +157,9 @@ The records:
   after its ECO ran out of memory; routing, static drop and clocks pass;
   setup -85.2 ps at SS, hold -7.4 ps, 256 slew pins (summary in
   ``signoff-3.txt``).
+* ``signoff-4.rst``: signoff-3's routed database with the threshold-swap
+  ECO: SIGNOFF OPEN, 26 checks pass; setup -32.2 ps at SS on 92
+  endpoints, hold -7.4 ps, 259 slew pins (summary in ``signoff-4.txt``).
 * ``calib-1.rst``: global-route parasitics against the extraction of
   signoff-3's database: wire capacitance about 10% low above 1 fF, 20 to
   30% on the worst path's long nets.

@@ -20,15 +20,15 @@ fhc,bench_near_reads_in_flight,0
 fhc,bench_near_response_stall_cycles,0
 fhc,bench_near_sequence_stall_cycles,1496
 fhc,bench_near_window_cycles,2000
-fhc,cell_area_um2,16536.9
+fhc,cell_area_um2,16568.8
 fhc,core_area_um2,52161.4
 fhc,die_area_um2,54195.6
 fhc,excepted_endpoints,0
 fhc,exceptions,2
-fhc,hold_slack_ns,-0.069661
+fhc,hold_slack_ns,-0.007377
 fhc,period_ns,0.9375
-fhc,power_mw,116.434
-fhc,setup_slack_ns,-0.471321
+fhc,power_mw,116.848
+fhc,setup_slack_ns,-0.032196
 fhc,synth_cells,92265
-fhc,timed_endpoints,79536
-fhc,wire_length_um,1.36514e+06
+fhc,timed_endpoints,79526
+fhc,wire_length_um,1.26837e+06

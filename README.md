@@ -10,24 +10,24 @@ ports and registers are specified in [doc/interface.rst](doc/interface.rst),
 the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout of the release run of 7a345e7 (signoff-3)](runs/img/route.png)
+![routed layout of the release run of 7a345e7 (signoff-3 and signoff-4)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. The last whole sign-off run is
-signoff-3: `make signoff` from a clean clone of 7a345e7 (brought to
-602038e, which changes only the ECO script, before its ECO stage), whose
-ECO ran out of memory (eco-2), so the run went on with `ECO_REPAIR=off`
-on its routed database. It passes function, equivalence, structure,
-placement, grid, macros, routing (no marker, open or short), DRC, LVS,
-parasitics, power, static drop (2.19% on VDD, 2.37% on VSS), clocks (port
-skew 46.58 ps against 46.875 ps, clock slew 42.3 ps), constraints and the
-project's own scan, X, Vt and floorplan checks. It misses setup at SS
-(-85.2 ps, TNS -26.0 ns; met at TT and FF), hold at FF by 7.4 ps and at
-TT in `shift` by 2.3 ps, and the slew limit on 256 pins at SS, and its
-recorded figures were still those of signoff-2. Those misses stand in
-`signoff/pending`. The ECO now swaps the cells of failing paths to their
-SLVT twins, which keeps every wire; on signoff-3's routed database it
-reaches -32.2 ps and TNS -0.94 ns (eco-3), with hold unchanged.
+its bench, coverage and mutant checks. The last sign-off run is signoff-4
+(`SIGNOFF OPEN`): the release run's routed database (a clean clone of
+7a345e7, brought to 602038e before its ECO, which changes only the ECO
+script), with the threshold-swap ECO, views and sign-off of ec01c8b. It
+passes 26 checks: the lock, function, equivalence, structure, placement,
+grid, macros, routing (no marker, open or short), DRC, LVS, parasitics,
+power, static drop (2.19% on VDD, 2.37% on VSS), clocks (port skew 46.58
+ps against 46.875 ps, clock slew 42.3 ps), constraints and corners, and
+the project's own scan, X, Vt and floorplan checks pass on its final
+database. Two classes stay open, in `signoff/pending`: setup at SS
+(-32.2 ps on 92 endpoints, TNS -0.93 ns; met at TT and FF) with hold
+(-7.4 ps at FF, -2.3 ps at TT in `shift`), and the slew limit on 259 pins
+at SS. The same routed database without the ECO's swaps gave -85.2 ps
+(signoff-3), and the ECO as first written ran out of memory in its
+detailed route (eco-2).
 
 The causes found since signoff-2, each judged before routing:
 
@@ -105,6 +105,9 @@ cts-13 in the stopped release run, *route-11* the routing stage of 582ce4a
 on the same tree, *signoff-3* the release run of 7a345e7 (602038e from its
 ECO on) with `ECO_REPAIR=off` after its ECO ran out of memory (eco-2),
 *eco-3* the threshold-swap ECO of cb18d4c on signoff-3's routed database,
+*signoff-4* that ECO with the views and sign-off of ec01c8b on the same
+routed database, *calib-1* and *route-14* the global-route parasitics
+against the extraction and a routing stage repaired on scaled ones,
 *cts-15* and *route-13* the tree stage with the clock buffers kept from
 repair (72ee384) and its routing stage, and *far-spread-1* the bench's
 spread-latency test. *signoff-1* was the whole sign-off run on the unrouted database
@@ -121,21 +124,21 @@ with a 10% derate, so every timing figure is an estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -85.2 ps at SS on 1,257 endpoints (TNS -26.0 ns), +88.7 ps at TT, +135.5 ps at FF; hold -7.4 ps at FF in `func` (46 endpoints) and `shift` (84), -2.3 ps at TT in `shift` (signoff-3, no ECO repair). The threshold-swap ECO on the same database: -32.2 ps at SS, TNS -0.94 ns, hold at FF unchanged (eco-3) | signoff-3, eco-3 | open |
-| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker; 1,268,374 um of wire on M2 to M7 | signoff-3 | met |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -32.2 ps at SS on 92 endpoints (TNS -0.93 ns), +94.5 ps at TT, +141.5 ps at FF; hold -7.4 ps at FF in `func` (46 endpoints) and `shift` (84), -2.3 ps at TT in `shift` (signoff-4, threshold-swap ECO); -85.2 ps at SS without the ECO (signoff-3) | signoff-4, signoff-3 | open |
+| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker; 1,268,374 um of wire on M2 to M7 | signoff-3, signoff-4 | met |
 | Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,241 placed in the final database | signoff-3 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 7.8% of the standard cells | signoff-3's final database, `make check-vt` | met |
+| SLVT share | at most 35% | 12.6% of the standard cells (7.8% before the ECO) | signoff-4's final database, `make check-vt` | met |
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
 | Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
 | Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
 | Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-3's final database, `make check-scan` | met |
 | Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
-| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 46.58 ps at SS (worst `u_near_hist.write_row[0][17]`, early), 31.3 ps at TT, 22.0 ps at FF; clock slew 42.3 ps at TT | signoff-3 | met, by 0.3 ps at SS; the branch that made that register early is no longer made SLVT (cts-15) |
-| Slew and capacitance | Liberty and 320 ps | 256 pins over the slew limit at SS, 59 at TT, 93 at FF, mostly scan-enable pins of clock-gate copies (435 ps); no capacitance miss | signoff-3 | open |
-| Static IR drop | at most 3% per rail | VDD 2.19% at the tag macro `u_tags_high`, VSS 2.37% at a tree buffer | signoff-3 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 46.58 ps at SS (worst `u_near_hist.write_row[0][17]`, early), 31.3 ps at TT, 22.0 ps at FF; clock slew 42.3 ps at TT | signoff-4 | met, by 0.3 ps at SS; the branch that made that register early is no longer made SLVT (cts-15) |
+| Slew and capacitance | Liberty and 320 ps | 259 pins over the slew limit at SS, 59 at TT, 93 at FF, mostly scan-enable pins of clock-gate copies (435 ps); no capacitance miss | signoff-4 | open |
+| Static IR drop | at most 3% per rail | VDD 2.19% at the tag macro `u_tags_high`, VSS 2.37% at a tree buffer | signoff-4 | met |
 | Control outputs known after reset | no X | pass | signoff-3's synthesized netlist, `make check-xprop` | met |
 | Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-3 | met |
-| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows) | signoff-3 | met |
+| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows) | signoff-4 | met |
 
 ## What is closed and what is open
 
@@ -156,18 +159,19 @@ run).
 
 Open, in order of work:
 
-- Setup at SS on the routes: -85.2 ps extracted on signoff-3's routed
-  database, against -37.4 ps on its global routes; the threshold-swap ECO
-  reaches -32.2 ps (eco-3), and the paths left, in the fetch unit, are
-  already SLVT. The repair before the detailed route works on global-route
-  parasitics that read 48 ps too well there; wire capacitance alone is
-  about 10% low on nets above 3 fF (eco-2), and the rest is not yet
-  separated. The ECO cannot add cells without a whole detailed route
-  (eco-2, L12).
+- Setup at SS on the routes: -32.2 ps with the threshold-swap ECO
+  (signoff-4), -85.2 ps without it, against -37.4 ps on the same
+  database's global routes; the paths left, in the fetch unit, are already
+  SLVT. The repair before the detailed route works on global-route
+  parasitics that read wire capacitance about 10% low, and 20 to 30% low
+  on the worst path's nets (calib-1); repairing on layer figures scaled by
+  1.1 leaves the routing stage 25 ps better on that scale (route-14), not
+  yet routed in detail or taken into the flow. The ECO cannot add cells
+  without a whole detailed route (eco-2, L12).
 - Hold: -7.4 ps at FF and -2.3 ps at TT in `shift`, at scan inputs and a
-  literal macro's write data (signoff-3), after the tree stage's repair;
-  no hold repair runs after the tree stage.
-- Slew: 256 pins at SS, mostly the scan-enable pins of clock-gate copies,
+  literal macro's write data (signoff-4), after the tree stage's repair
+  with a 5 ps margin; no hold repair runs after the tree stage.
+- Slew: 259 pins at SS, mostly the scan-enable pins of clock-gate copies,
   which the routing stage's repair on global routes leaves at 61 pins.
 - Tree skew: with the clock buffers kept from repair (cts-15) the tree is
   as built, but paths from late gated registers to early ungated ones
@@ -177,9 +181,10 @@ Open, in order of work:
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
 - The release: a clean `make signoff` takes about five hours at the
-  measured stage times (detailed route 2.5 hours); signoff-3's ECO ran out
-  of memory and its sign-off ran without the ECO's repair. The ECO of this
-  commit has run on a copy of that routed database only.
+  measured stage times (detailed route 2.5 hours, ECO 12 minutes, sign-off
+  43 minutes). signoff-4 ran the present ECO, views and sign-off on the
+  routed database of 7a345e7's release run, not from a clean clone of one
+  commit; the tree-stage change of 72ee384 has not been detail-routed.
 - Placed cells exceed 100,000: the final database holds 111,241
   standard cells with the tree, repair and hold cells; the synthesized
   count (92,265) is within it.
