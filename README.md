@@ -131,7 +131,7 @@ with a 10% derate, so every timing figure is an estimate.
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
 | Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
 | Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-3's final database, `make check-scan` | met |
+| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-4's final database, `make check-scan` | met |
 | Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
 | Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 46.58 ps at SS (worst `u_near_hist.write_row[0][17]`, early), 31.3 ps at TT, 22.0 ps at FF; clock slew 42.3 ps at TT | signoff-4 | met, by 0.3 ps at SS; the branch that made that register early is no longer made SLVT (cts-15) |
 | Slew and capacitance | Liberty and 320 ps | 259 pins over the slew limit at SS, 59 at TT, 93 at FF, mostly scan-enable pins of clock-gate copies (435 ps); no capacitance miss | signoff-4 | open |
@@ -215,7 +215,7 @@ clock arrivals, the scan chains and a `MANIFEST.txt` with a line on each
 file. The models rest on the SRAMs' typical-only views and are estimates.
 [doc/integration.rst](doc/integration.rst) tells the top level how to
 place, power, clock, reset, test and time the block. The package was last
-built from signoff-3's final database.
+built from signoff-4's final database.
 
 ## Using the repository
 
