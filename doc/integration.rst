@@ -13,11 +13,12 @@ far-history copy engine*, and the design in *Far-history copy engine: design
 plan*.
 
 The block is not signed off. The figures below come from the sign-off run
-signoff-2, which judged the routed database of route-5 (RTL 03d2f9e,
-floorplan of 44d93df, scripts of 638ed2d), and from the views that
-``make views`` wrote from that same database. Each figure names its source,
+signoff-4, which judged the routed database of the release run of 7a345e7
+(RTL 03d2f9e, committed floorplan) after the ECO of ec01c8b, and from the
+views that ``make views`` wrote in that run. Each figure names its source,
 and the table under Figures collects them, so that the release run can
-replace them in one place.
+replace them in one place. Where signoff-2, the sign-off of an older
+database, differs, the text says so.
 
 The package
 -----------
@@ -66,15 +67,16 @@ port the north edge, and the register interconnect, clocks, resets and scan
 the south edge. Every pin is one minimum-width shape 0.192 um deep at the
 edge. The vertical edges alternate M4 and M6 pin by pin, and the horizontal
 edges use M5. Pins stand in bit order over their spans. The table counts the
-pins of signoff-2's database (``pins.txt``).
+pins of signoff-4's database (``pins.txt``), which has the committed
+floorplan.
 
 ======  ===========================================================  ====  =======  =======================
 Edge    Ports                                                        Pins  Layers   Span um (along the edge)
 ======  ===========================================================  ====  =======  =======================
-West    ``lit_*``                                                    291   M4, M6   y 2.41 to 149.53
-West    ``seq_*``                                                    75    M4, M6   y 150.06 to 187.64
-East    ``out_*``                                                    291   M4, M6   y 2.32 to 79.45
-East    ``wr_*``                                                     32    M4, M6   y 79.74 to 87.95
+West    ``lit_*``                                                    291   M4, M6   y 2.41 to 149.72
+West    ``seq_*``                                                    75    M4, M6   y 150.25 to 187.64
+East    ``out_*``                                                    291   M4, M6   y 2.27 to 75.66
+East    ``wr_*``                                                     32    M4, M6   y 75.90 to 83.73
 North   ``m_axi_r*``                                                 524   M5       x 185.72 to 281.77
 North   ``m_axi_ar*``                                                62    M5       x 47.77 to 96.97
 South   ``s_axil_*``                                                 98    M5       x 2.41 to 54.49
@@ -82,14 +84,15 @@ South   ``cfg_clken``, ``cfg_rst_n``, ``clk``, ``rst_n``,            37    M5   
         ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 ======  ===========================================================  ====  =======  =======================
 
-In this database the R channel's control pins (``m_axi_rvalid``,
-``m_axi_rready``, ``m_axi_rid``, ``m_axi_rresp`` and ``m_axi_rlast``) stand at
-the east end of the R span, x 279.76 to 281.77 um. The committed floorplan
-moves them to the middle of the span, over the cache channel, so the next
-database differs there. The neighbours should align their pins with the
-``pins.txt`` of the package that they integrate against, not with this table.
-The macro plan is given for the same reason. In signoff-2's database the
-line cache stands in the north-east corner, the near history along the south
+The R channel's control pins (``m_axi_rid``, ``m_axi_rlast``,
+``m_axi_rready``, ``m_axi_rresp`` and ``m_axi_rvalid``) stand in the middle
+of the R span, x 232.76 to 234.78 um, over the cache channel (signoff-2's
+database had them at its east end). The neighbours should align their pins
+with the ``pins.txt`` of the package that they integrate against, not with
+this table.
+
+The macro plan is given for the same reason. In signoff-4's database, as in
+signoff-2's, the line cache stands in the north-east corner, the near history along the south
 edge, the literal staging at the west edge and the tags in the north-west.
 
 Keep-out for the monitor
@@ -107,7 +110,7 @@ The abstract obstructs every layer over the whole block, except M1 to M4 and
 the implant layers inside the square, so the top level can place the monitor
 there as a fixed instance that overlaps the block's outline, and wire it
 below M5. The top level's placement check must accept that one overlap. The
-GDS of signoff-2's database has no shape on M1 to M4 or on V1 to V4 inside
+GDS of signoff-4's database has no shape on M1 to M4 or on V1 to V4 inside
 the square (``keepout.txt``).
 
 The monitor's supply can be taken from the block's M5 straps that cross the
@@ -121,17 +124,15 @@ feed-through pins. Either must be agreed before the next floorplan.
 Power
 -----
 
-The block's supply pins are its M9 straps. In signoff-2's database they are
-vertical, 1.6 um wide and 21.6 um apart for each net, 13 for VDD and 13 for
+The block's supply pins are its M9 straps. In signoff-4's database they are
+vertical, 2.0 um wide and 7.2 um apart for each net, 39 for VDD and 39 for
 VSS, and run from y 2.151 to 187.929 um. VSS straps are centred at
-x = 4.16 + 21.6 k um and VDD straps at x = 6.16 + 21.6 k um, so each pair is
-0.4 um apart. Below them the block has horizontal M8 straps of the same
-width and pitch, nine for each net, and straps on M5 to M7 and rails on M1
-and M2. The top level connects to the M9 straps only. These figures are read
-from signoff-2's database (``straps.txt``). The grid of the current
-``flow/pdn.tcl`` has 2.0 um straps every 7.2 um on M8 and M9, 1.0 um apart,
-39 M9 straps for each net, with VSS centred at x = 3.66 + 7.2 k um and VDD at
-x = 6.66 + 7.2 k um, and it is not yet in a routed database. The
+x = 3.66 + 7.2 k um and VDD straps at x = 6.66 + 7.2 k um, so each pair is
+1.0 um apart. Below them the block has horizontal M8 straps of the same
+width and pitch, 26 for each net, denser straps over the tag and literal
+macros, straps on M5 to M7 and rails on M1 and M2. The top level connects
+to the M9 straps only. These figures are read from signoff-4's database
+(``straps.txt``); signoff-2's database had 1.6 um straps every 21.6 um. The
 ``straps.txt`` of each package gives the straps of its own database.
 
 The static drop figure assumes that the die's bumps feed the straps in a
@@ -150,14 +151,13 @@ VSS   25.76, 90.56, 133.76, 176.96, 220.16, 263.36  26.8, 32.8, 38.8; 76.8, 82.8
                                                     176.8, 182.8, 187.8
 ====  ============================================  ========================================================
 
-With these sources and the testbench's sustained workload (116.4 mW at the
-typical corner, 0.70 V, so about 166 mA a rail), signoff-2 measured a static
-drop of 3.60% (25.2 mV) on VDD at the tag macro ``u_tags_high`` (63.0,
-176.0 um), in the top 30 um of the block above the last VDD bump row, and
-3.55% (24.9 mV) on VSS at the literal macro ``g_ring[1]`` (41.3, 97.0 um).
-The limit is 3% on each rail, so both are open. The current grid, built
-again on that database, drops 1.91% on VDD and 2.12% on VSS at the same
-bumps (ir-1).
+With these sources and the testbench's sustained workload (116.8 mW at the
+typical corner, 0.70 V, so about 167 mA a rail), signoff-4 measured a static
+drop of 2.19% (15.3 mV) on VDD at the tag macro ``u_tags_high`` (63.0,
+171.9 um), in the top of the block above the last VDD bump row, and 2.37%
+(16.6 mV) on VSS at the tree buffer ``clkbuf_6_6_0_clk`` (47.1, 103.1 um).
+The limit is 3% on each rail, and both pass. signoff-2's database, with its
+sparser grid, dropped 3.60% and 3.55%.
 
 The 3% is the block's own share of the die's drop. It is counted from ideal
 supplies at the points above, so the drop in the bumps, the package and
@@ -171,7 +171,7 @@ Clocks
 ------
 
 ``clk`` enters on the south edge at x 56.08 um on M5. One tree from it
-reaches every flop (17,630), the 2,086 copies of the synthesized clock gates,
+reaches every flop (17,630), the 2,081 copies of the synthesized clock gates,
 the 14 macros and the gate that makes ``cfg_clk``. The port budgets count
 from the mean arrival of the clock at the block's registers, so the top
 level must clock the partners' registers at the block's mean arrival, not at
@@ -183,19 +183,21 @@ of the port budgets.
 Corner  Mean arrival, sign-off      Mean arrival from the pin   Clock-tree path of the
         (``clk``, ``cfg_clk``)      (``clk``, ``cfg_clk``)      model, ``clk`` rising
 ======  ==========================  ==========================  ========================
-SS      347.6 ps, 366.7 ps          325.1 ps, 344.1 ps          280.7 to 438.7 ps
-TT      264.7 ps, 278.0 ps          251.3 ps, 264.6 ps          217.4 to 356.0 ps
-FF      218.2 ps, 227.7 ps          209.2 ps, 218.7 ps          180.3 to 309.2 ps
+SS      328.1 ps, 333.8 ps          304.5 ps, 310.2 ps          236.9 to 374.0 ps
+TT      248.9 ps, 253.3 ps          234.7 ps, 239.0 ps          187.4 to 291.0 ps
+FF      204.8 ps, 207.9 ps          195.3 ps, 198.5 ps          160.0 to 244.4 ps
 ======  ==========================  ==========================  ========================
 
-The sign-off figures (signoff-2) count from the clock's source with the
+The sign-off figures (signoff-4) count from the clock's source with the
 constraints' BUFx4 driving the ``clk`` port. The figures from the pin
 (``clocks_*.txt`` and the models' clock-tree paths) take an ideal edge at the
 pin, which is what the models assume, so they are smaller by that driver's
-delay. The port registers are clocked up to 104.4 ps (SS), 97.5 ps (TT) and
-93.8 ps (FF) from the mean, against a limit of 46.9 ps (signoff-2). The late
-ones are the fetch unit's slot registers behind late clock leaves, and this
-stays open.
+delay. The port registers of ``clk`` lie within 46.58 ps (SS), 31.3 ps (TT)
+and 22.0 ps (FF) of the mean, against a limit of 46.875 ps, and the clock
+slew at the registers is at most 42.3 ps at TT (signoff-4). The margin at
+SS is 0.3 ps; the register at that edge (the near history's
+``write_row[0][17]``) is early, behind a branch whose buffers the flow no
+longer changes after the tree (the next database differs there).
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
@@ -249,7 +251,7 @@ Scan
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` that the flow stitches by location after placement. The
-traced netlist of signoff-2's database (``scan_chains.txt``) gives:
+traced netlist of signoff-4's database (``scan_chains.txt``) gives:
 
 =========  ======  =========
 Chains     Length  Inverting
@@ -259,7 +261,7 @@ Chains     Length  Inverting
 =========  ======  =========
 
 All 17,630 flops are in chains. Chains 14 and 15 pass an odd number of
-inverters, so a bit leaves them inverted. The 2,086 clock gates and the 14
+inverters, so a bit leaves them inverted. The 2,081 clock gates and the 14
 SRAM macros are in no chain, and the macros have no test access of their
 own. The chains move with every new placement, so test patterns must be
 generated from the netlist of the package in use.
@@ -322,9 +324,9 @@ its area, ``VDD`` and ``VSS`` as supply pins, no power data, and every arc
 related to the ``clk`` pin. The pin's clock-tree paths give the block's
 insertion delay, the input constraints are single values and the output
 delays are tables over the load from 2.88 to 184 fF. The arcs count from the
-pin, which the clock leaves about 325 ps before it reaches the registers at
-SS, so input hold values reach 312 ps and many setup values are negative
-there (views of route-5). A top-level tree that delivers ``clk`` early by the
+pin, which the clock leaves about 305 ps before it reaches the registers at
+SS, so input hold values reach 253 ps and many setup values are negative
+there (views of signoff-4). A top-level tree that delivers ``clk`` early by the
 insertion delay turns them back into the budgets above. The models include
 the block's derates but no clock uncertainty, so the top level adds its own.
 They are built with an ideal edge at each input, so they leave out the slew
@@ -367,23 +369,21 @@ single-port macro and 5.9 mW for each 128x64 two-port macro in the
 workload), and the drop figures rest on them.
 
 The block's sign-off configuration lists the checks that are still open.
-Their figures, all from signoff-2, are:
+Their figures, from signoff-4, are:
 
 ==============  ========================================================================
-Check           signoff-2
+Check           signoff-4
 ==============  ========================================================================
-routing         two M4 spacing markers between abutted cache macros; no open or short
-slack           setup -471 ps at SS, -241 ps at TT, -182 ps at FF in functional mode;
-                hold -59 to -70 ps in both modes
-clocks          port registers up to 104.4 ps from the mean (at most 46.9 ps); clock
-                slew 110.8 ps at TT on 11 pins (at most 60 ps)
-electrical      1,213 pins over the 320 ps slew limit at SS, 3 over their capacitance
-ir              static drop 3.60% on VDD, 3.55% on VSS (at most 3%)
+slack           setup -32.2 ps at SS on 92 endpoints in functional mode, met at TT
+                and FF; hold -7.4 ps at FF in both modes and -2.3 ps at TT in shift
+electrical      259 pins over the 320 ps slew limit at SS, 59 at TT, 93 at FF; no
+                capacitance miss
 ==============  ========================================================================
 
-Two integration items are open beyond these: the monitor's signals have no
-way out of the keep-out (see Keep-out for the monitor), and the R channel's
-control pins move in the next floorplan.
+Routing, static drop and the clock checks, open in signoff-2, pass in
+signoff-3 and signoff-4. One integration item is open beyond these: the
+monitor's signals have no way out of the keep-out (see Keep-out for the
+monitor).
 
 Figures
 -------
@@ -391,18 +391,18 @@ Figures
 =========================================  ==========================================  ================
 Figure                                     Value                                       Source
 =========================================  ==========================================  ================
-Outline                                    285.12 x 190.08 um                          signoff-2
-Keep-out                                   x and y 104.048 to 124.048 um               views of route-5
-M9 straps                                  1.6 um every 21.6 um a net, 13 a net        views of route-5
-Power, typical corner, workload            116.4 mW                                    signoff-2
-Static drop                                VDD 3.60%, VSS 3.55%                        signoff-2
-Mean clock arrival, sign-off               SS 347.6, TT 264.7, FF 218.2 ps             signoff-2
-Mean clock arrival from the pin            SS 325.1, TT 251.3, FF 209.2 ps             views of route-5
-Port register spread from the mean         SS 104.4, TT 97.5, FF 93.8 ps               signoff-2
-Scan chains                                14 of 1,102 and 2 of 1,101 flops            views of route-5
-Setup, hold                                -471 ps (SS), -70 ps (FF)                   signoff-2
+Outline                                    285.12 x 190.08 um                          signoff-4
+Keep-out                                   x and y 104.048 to 124.048 um               views of signoff-4
+M9 straps                                  2.0 um every 7.2 um a net, 39 a net         views of signoff-4
+Power, typical corner, workload            116.8 mW                                    signoff-4
+Static drop                                VDD 2.19%, VSS 2.37%                        signoff-4
+Mean clock arrival, sign-off               SS 328.1, TT 248.9, FF 204.8 ps             signoff-4
+Mean clock arrival from the pin            SS 304.5, TT 234.7, FF 195.3 ps             views of signoff-4
+Port register spread from the mean         SS 46.58, TT 31.3, FF 22.0 ps               signoff-4
+Scan chains                                14 of 1,102 and 2 of 1,101 flops            views of signoff-4
+Setup, hold                                -32.2 ps (SS), -7.4 ps (FF)                 signoff-4
 =========================================  ==========================================  ================
 
-signoff-2 is the sign-off run of route-5's database with the scripts of
-638ed2d. The views of route-5 were written by ``make views`` from the same
-database.
+signoff-4 is the sign-off run of the routed database of the release run of
+7a345e7, with the ECO, views and sign-off of ec01c8b. The views of signoff-4
+were written by ``make views`` in that run from its final database.
