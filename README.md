@@ -153,9 +153,8 @@ routing, static drop and the clock checks now pass. Every flow stage has a scrip
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
 routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L12)
-follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of d8284b4 with an empty HOME
-in 39 minutes on three cores beside a detailed route (route-12 gives the
-run).
+follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of db3c29b with an empty HOME
+in 11 minutes on eight cores.
 
 Open, in order of work:
 
