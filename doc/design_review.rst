@@ -372,5 +372,7 @@ Each is followed to a run that shows the cause and the fix.
        without routing again.
      - eco-2 (1,305 touched nets, track assignment of every net, 47.5 GB
        at the abort); eco-3, the ECO as threshold swaps on the same
-       database: -85.2 to -32.2 ps. Setup on the global routes still reads
-       48 ps better than the extraction; open.
+       database: -85.2 to -32.2 ps. Setup on the global routes read 48 ps
+       better than the extraction (calib-1); the routing stage now
+       repairs on layer figures scaled by 1.1 (route-14). Open until a
+       database routed that way is extracted.

@@ -22,6 +22,27 @@ set_dont_use [concat $dont_use $place_dont_use]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# The global routes read wire capacitance about 10% below the extraction of
+# the routed database, 20 to 30% on the worst path's nets, and setup 48 ps
+# too well (calib-1). The routing stage therefore repairs on the platform's
+# layer figures for M2 to M7 scaled by 1.1, which left its database 25 ps
+# and 17 ns better on that scale and 10 ps better on the nominal one
+# (route-14). The detailed route and the ECO work on the extraction.
+set rc_scale 1.1
+set rc_file [open $platform/setRC.tcl]
+set scaled 0
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    set_layer_rc -layer $layer -resistance [expr {$r * $rc_scale}] -capacitance [expr {$c * $rc_scale}]
+    incr scaled
+  }
+}
+close $rc_file
+if {$scaled != 6} {
+  error "expected the figures of M2 to M7 in setRC.tcl, found $scaled"
+}
+puts "Layer resistance and capacitance of M2 to M7 scaled by $rc_scale"
+
 if {$step eq "global"} {
   # The keep-out must stay free of wires below M5: each of M1 to M4 needs an
   # obstruction over the whole placement blockage

@@ -164,8 +164,9 @@ Open, in order of work:
   SLVT. The repair before the detailed route works on global-route
   parasitics that read wire capacitance about 10% low, and 20 to 30% low
   on the worst path's nets (calib-1); repairing on layer figures scaled by
-  1.1 leaves the routing stage 25 ps better on that scale (route-14), not
-  yet routed in detail or taken into the flow. The ECO cannot add cells
+  1.1 leaves the routing stage 25 ps better on that scale (route-14). The
+  routing stage now repairs on that scale; no database routed with it has
+  been extracted yet. The ECO cannot add cells
   without a whole detailed route (eco-2, L12).
 - Hold: -7.4 ps at FF and -2.3 ps at TT in `shift`, at scan inputs and a
   literal macro's write data (signoff-4), after the tree stage's repair
