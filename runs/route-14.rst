@@ -6,7 +6,7 @@ cores 8 to 13, 2,552 s, 4.3 GB) with one change in a scratch copy of
 ``flow/settings.tcl``: the resistance and capacitance of M2 to M7 from
 ``setRC.tcl`` scaled by 1.1, which calib-1 found to bring the global-route
 estimate of signoff-3's routed database to within 5.3 ns of its
-extraction's TNS. ``flow/route.tcl`` of the following commit applies the
+extraction's TNS. ``flow/route.tcl`` now applies the
 same scale in the routing stage; with it, the stage on cts-15's database
 reads -55.27 ps on the scaled figures, as here.
 
