@@ -53,6 +53,7 @@ cts-14     03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0
 cts-15     03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
 route-13   03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
 route-14   03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1    -41.2     -5.50     -131.2   0         n/a  n/a      n/a
+route-15   03d2f9e (ROB_DEPTH 64)  slew margin, 1.1-scale figures   -58.7     -14.6     -131.0   0         n/a  n/a      n/a
 eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
 eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
 signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
@@ -167,6 +168,9 @@ The records:
   the repair: -41.2 ps, TNS -5.50 ns on the nominal scale (route-13:
   -50.9, -5.59) and -55.3 ps, -14.5 ns on the scaled one (route-13: -80.6,
   -31.4).
+* ``route-15.rst``: route-14 with a 15% slew margin in the repair: 98 slew
+  pins instead of 205 on the 1.1 scale, -58.7 ps, legalization moves up to
+  23.5 um; not taken into the flow.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
