@@ -1,7 +1,9 @@
 # ECO on the routed database. The cells of the paths that fail setup on the
 # extracted parasitics take their SLVT twins, which share the LVT cells'
 # layout (the LEF views differ only in the threshold layers), so no wire
-# changes and the extraction stays valid. Repair that adds or moves cells is
+# changes and the extraction stays valid. Then one cell on each path that
+# fails hold within clk takes its slower twin (SLVT to LVT, LVT to RVT),
+# where setup leaves room for it. Repair that adds or moves cells is
 # not made here: the detailed router routes the whole block again after it,
 # and did not fit in memory beside the timer (eco-2).
 # ECO_STEP swap extracts, finds the swaps and writes them as a list;
@@ -76,6 +78,83 @@ proc swap_failing {clock_drivers} {
   return $swapped
 }
 
+# The slower twin of a cell (SLVT to LVT, LVT to RVT), or nothing
+proc slower_twin {name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+# Worst setup slack through a cell's outputs, in the libraries' unit (ps)
+proc output_setup_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Hold: on the worst path of each failing hold endpoint, the cell whose
+# outputs have the most setup slack (at least hold_setup_margin) takes its
+# slower twin, which shares its layout as above. The launching register
+# counts; the capturing register, the macros and the clock tree do not.
+set hold_setup_margin 25
+proc swap_hold {clock_drivers barred} {
+  # The paths are read to names first: a timing query after a swap would
+  # leave the path objects stale
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend paths $names
+  }
+  set choices {}
+  foreach names $paths {
+    set best ""
+    set best_slack $::hold_setup_margin
+    foreach name $names {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || [dict exists $clock_drivers $name] || [dict exists $barred $name]} {
+        continue
+      }
+      set twin [slower_twin [[$inst getMaster] getName]]
+      if {$twin eq "" || ![llength [get_lib_cells -quiet */$twin]]} {
+        continue
+      }
+      set slack [output_setup_slack [get_cells $name]]
+      if {$slack > $best_slack} {
+        set best_slack $slack
+        set best [list $name [[$inst getMaster] getName] $twin]
+      }
+    }
+    if {$best ne ""} {
+      if {![dict size $choices]} {
+        puts "First hold swap: [lindex $best 0], setup slack $best_slack"
+      }
+      dict set choices [lindex $best 0] $best
+    }
+  }
+  set swapped {}
+  dict for {name choice} $choices {
+    lassign $choice name from to
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+    lappend swapped $choice
+  }
+  return $swapped
+}
+
 if {$step eq "swap"} {
   # Extraction drops the router's patches from the database in memory, so
   # the swaps are written as a list here and applied to the routed
@@ -117,6 +196,51 @@ if {$step eq "swap"} {
       report_worst_slack -max
       report_tns
     }
+    # hold passes; a swap that leaves setup failing through the cell is
+    # taken back, and the cell is not tried again
+    # Paths that start or end at cfg_clk are left out here: with two
+    # corners loaded, its latency behind the gate mixes them (the tree stage
+    # repairs them with the fast corner alone)
+    set_false_path -hold -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk]
+    puts "Hold within clk"
+    report_worst_slack -min
+    puts "Endpoints that fail hold: [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]"
+    set barred [dict create]
+    for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+      set swapped [swap_hold $clock_drivers $barred]
+      if {![llength $swapped]} {
+        break
+      }
+      foreach corner $::corners {
+        read_spef -corner $corner $out_dir/before.spef
+      }
+      set reverted 0
+      foreach swap $swapped {
+        lassign $swap name from to
+        dict set barred $name 1
+        if {[output_setup_slack [get_cells $name]] < 0} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$from] 0]
+          incr reverted
+        } else {
+          lappend swaps [list $name $to]
+        }
+      }
+      if {$reverted} {
+        foreach corner $::corners {
+          read_spef -corner $corner $out_dir/before.spef
+        }
+      }
+      set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+      puts [format "Hold pass %d: %d cells to a slower twin, %d taken back, %d endpoints fail hold" \
+        $pass [llength $swapped] $reverted $failing]
+      report_worst_slack -max
+      report_worst_slack -min
+      report_tns
+    }
+    report_checks -path_delay min -group_path_count 5 > $out_dir/after_hold_clk.rpt
+    unset_path_exceptions -hold -to [get_clocks cfg_clk]
+    unset_path_exceptions -hold -from [get_clocks cfg_clk]
     puts "After the ECO"
     misses
     report_worst_slack -max
@@ -128,7 +252,7 @@ if {$step eq "swap"} {
     puts $file $swap
   }
   close $file
-  puts "Cells swapped to SLVT: [llength $swaps]"
+  puts "Cells swapped: [llength $swaps]"
   report_checks -path_delay max -group_path_count 5 > $out_dir/after_paths.rpt
   report_checks -path_delay min -group_path_count 5 > $out_dir/after_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/after_electrical.rpt
