@@ -1,9 +1,10 @@
 # ECO on the routed database. The cells of the paths that fail setup on the
 # extracted parasitics take their SLVT twins, which share the LVT cells'
 # layout (the LEF views differ only in the threshold layers), so no wire
-# changes and the extraction stays valid. Then one cell on each path that
-# fails hold within clk takes its slower twin (SLVT to LVT, LVT to RVT),
-# where setup leaves room for it. Repair that adds or moves cells is
+# changes and the extraction stays valid. The launching registers of the
+# paths that still fail follow, where hold leaves room. Then one cell on
+# each path that fails hold within clk takes its slower twin (SLVT to LVT,
+# LVT to RVT), where setup leaves room for it. Repair that adds or moves cells is
 # not made here: the detailed router routes the whole block again after it,
 # and did not fit in memory beside the timer (eco-2).
 # ECO_STEP swap extracts, finds the swaps and writes them as a list;
@@ -155,6 +156,53 @@ proc swap_hold {clock_drivers barred} {
   return $swapped
 }
 
+# Worst hold slack at a cell's outputs, in ps
+proc output_hold_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup: the launching register of each path that still fails takes its
+# SLVT twin, where hold at its outputs keeps register_hold_margin. From the
+# Liberty tables, SDFHx1 from LVT to SLVT saves 13 to 14 ps of clock to
+# output at SS and costs 5 ps at FF; its clock pin grows by 0.014 fF (3%).
+set register_hold_margin 10
+proc swap_launch {clock_drivers barred} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    # input ports start some paths and have no cell
+    set pin [get_pins -quiet [get_property [get_property $path_end startpoint] full_name]]
+    if {[llength $pin]} {
+      lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set swapped {}
+  foreach name [lsort -unique $names] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [dict exists $clock_drivers $name] || [dict exists $barred $name]
+        || ![[$inst getMaster] isSequential]
+        || ![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {![llength $twin] || [output_hold_slack [get_cells $name]] < $::register_hold_margin} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex $twin 0]
+    lappend swapped [list $name [[$inst getMaster] getName] ${base}_ASAP7_75t_SL]
+  }
+  return $swapped
+}
+
 if {$step eq "swap"} {
   # Extraction drops the router's patches from the database in memory, so
   # the swaps are written as a list here and applied to the routed
@@ -196,17 +244,45 @@ if {$step eq "swap"} {
       report_worst_slack -max
       report_tns
     }
-    # hold passes; a swap that leaves setup failing through the cell is
-    # taken back, and the cell is not tried again
-    # Paths that start or end at cfg_clk are left out here: with two
-    # corners loaded, its latency behind the gate mixes them (the tree stage
-    # repairs them with the fast corner alone)
+    # Hold is judged within clk from here on. Paths that start or end at
+    # cfg_clk are left out: with two corners loaded, its latency behind the
+    # gate mixes them (the tree stage repairs them with the fast corner
+    # alone)
     set_false_path -hold -to [get_clocks cfg_clk]
     set_false_path -hold -from [get_clocks cfg_clk]
+    # launching registers of the paths that still fail; a swap that leaves
+    # hold failing at the register is taken back
+    set barred [dict create]
+    set swapped [swap_launch $clock_drivers $barred]
+    if {[llength $swapped]} {
+      foreach corner $::corners {
+        read_spef -corner $corner $out_dir/before.spef
+      }
+      set reverted 0
+      foreach swap $swapped {
+        lassign $swap name from to
+        dict set barred $name 1
+        if {[output_hold_slack [get_cells $name]] < 0} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$from] 0]
+          incr reverted
+        } else {
+          lappend swaps [list $name $to]
+        }
+      }
+      if {$reverted} {
+        foreach corner $::corners {
+          read_spef -corner $corner $out_dir/before.spef
+        }
+      }
+      puts [format "Launching registers: %d to SLVT, %d taken back" [llength $swapped] $reverted]
+      report_worst_slack -max
+      report_tns
+    }
+    # hold passes; a swap that leaves setup failing through the cell is
+    # taken back, and the cell is not tried again
     puts "Hold within clk"
     report_worst_slack -min
     puts "Endpoints that fail hold: [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]"
-    set barred [dict create]
     for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       set swapped [swap_hold $clock_drivers $barred]
       if {![llength $swapped]} {

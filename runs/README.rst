@@ -58,7 +58,7 @@ eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -2
 eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
 signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
 signoff-4  03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0.93     -7.4     0         0    111,241  29,910
-eco-4      03d2f9e (ROB_DEPTH 64)  ECO, hold swaps to slower twins  -32.2     -0.94     -6.65    n/a       n/a  n/a      n/a
+eco-4      03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0.91     -6.65    n/a       n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -172,9 +172,10 @@ The records:
 * ``route-15.rst``: route-14 with a 15% slew margin in the repair: 98 slew
   pins instead of 205 on the 1.1 scale, -58.7 ps, legalization moves up to
   23.5 um; not taken into the flow.
-* ``eco-4.rst``: the ECO's hold passes, one cell on each failing hold path
+* ``eco-4.rst``: the ECO swaps launching registers to SLVT where hold
+  leaves 10 ps (-32.2 to -28.5 ps), then one cell on each failing hold path
   to its slower twin where setup leaves 25 ps: 46 to 19 failing endpoints
-  at FF, -7.38 to -6.65 ps, setup unchanged; the rest are scan inputs.
+  at FF, -7.38 to -6.65 ps; the rest are scan inputs.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
