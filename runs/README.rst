@@ -59,6 +59,8 @@ eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0
 signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
 signoff-4  03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0.93     -7.4     0         0    111,241  29,910
 eco-4      03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0.91     -6.65    n/a       n/a  n/a      n/a
+cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -27.0     +18.7    not run   n/a  n/a      n/a
+route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -176,6 +178,12 @@ The records:
   leaves 10 ps (-32.2 to -28.5 ps), then one cell on each failing hold path
   to its slower twin where setup leaves 25 ps: 46 to 19 failing endpoints
   at FF, -7.38 to -6.65 ps; the rest are scan inputs.
+* ``cts-16.rst``: the tree stage with a 15 ps hold margin: as many hold
+  buffers as at 5 ps, but setup -86.9 ps at the end (cts-15: -18.2); not
+  taken.
+* ``route-16.rst``: the full route after the routing stage's repair breaks
+  the slew limit on 205 pins; a second design repair with a 10% margin,
+  legalization and another full route leave 12, for 2.5 ps.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
