@@ -5,16 +5,28 @@ set_thread_count $threads
 set out_dir $build_dir/cts
 file mkdir $out_dir
 
-# The stage runs in three sessions. Hold is repaired again with the fast
+# The stage runs in four sessions. Hold is repaired again with the fast
 # corner alone, because with both corners loaded the generated cfg_clk takes
-# the slow corner's latency up to its gate into fast-corner checks. The last
-# session times the slow corner alone.
+# the slow corner's latency up to its gate into fast-corner checks. A third
+# session repairs hold in mode shift at TT and FF: there every input counts
+# from clk's mean arrival, the register block's too, and shift mode has no
+# generated clock to mix the corners (signoff-4: -2.3 ps at TT in shift on
+# s_axil_rready, which the flow's mode does not see). The last session times
+# the slow corner alone.
+# Hold margin of every hold repair in this stage, in ps. At 5 ps the
+# release run of 7a345e7 ended 7.4 ps short at FF after routing (signoff-3);
+# at 15 ps the repair stopped on setup after as many buffers, and setup
+# after the stage fell from -18.2 to -86.4 ps (cts-16). The ECO slows cells
+# of the paths that still fail (eco-4).
+set hold_margin 5
 set step tree
 if {[info exists ::env(CTS_STEP)]} {
   set step $::env(CTS_STEP)
 }
 if {$step eq "hold"} {
   set corners {FF}
+} elseif {$step eq "shift"} {
+  set corners {TT FF}
 } elseif {$step eq "check"} {
   set corners {SS}
 }
@@ -46,8 +58,10 @@ proc reports {} {
 
 if {$step eq "hold"} {
   read_db $out_dir/setup.odb
-} elseif {$step eq "check"} {
+} elseif {$step eq "shift"} {
   read_db $out_dir/hold.odb
+} elseif {$step eq "check"} {
+  read_db $out_dir/shift.odb
 } else {
   read_db $build_dir/place/$design.odb
 }
@@ -58,7 +72,7 @@ if {$step ne "tree"} {
   estimate_parasitics -placement
   set ::clock_tree_built 1
 }
-read_constraints flow
+read_constraints [expr {$step eq "shift" ? "shift" : "flow"}]
 set_dont_use [concat $dont_use $place_dont_use]
 set block [ord::get_db_block]
 
@@ -522,7 +536,6 @@ if {$step eq "tree"} {
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   set_false_path -hold -to [get_clocks cfg_clk]
   set_false_path -hold -from [get_clocks cfg_clk]
-  set hold_margin 5
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -hold -to [get_clocks cfg_clk]
   unset_path_exceptions -hold -from [get_clocks cfg_clk]
@@ -550,6 +563,7 @@ if {$step eq "tree"} {
   write_db $out_dir/setup.odb
 
   run_step hold
+  run_step shift
   run_step check
   exit
 }
@@ -564,7 +578,6 @@ if {$step eq "hold"} {
   # is in view, so only those that start or end at cfg_clk are left here
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
-  set hold_margin 5
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
   detailed_placement -max_displacement {1500 300}
@@ -576,6 +589,26 @@ if {$step eq "hold"} {
   reports
   report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/hold.rpt
   write_db $out_dir/hold.odb
+  exit
+}
+
+if {$step eq "shift"} {
+  # Mode shift has a 10 ns cycle, so only hold is repaired; the inputs'
+  # delay cells that it adds sit on paths with a whole functional cycle of
+  # budget or more
+  puts "Mode shift at TT and FF, before hold repair"
+  report_worst_slack -min
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement -max_displacement {1500 300}
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  puts "Mode shift at TT and FF, after hold repair"
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 5 > $out_dir/shift_hold.rpt
+  write_db $out_dir/shift.odb
   exit
 }
 

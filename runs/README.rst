@@ -61,6 +61,7 @@ signoff-4  03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0
 eco-4      03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0.91     -6.65    n/a       n/a  n/a      n/a
 cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -27.0     +18.7    not run   n/a  n/a      n/a
 route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
+cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -184,6 +185,8 @@ The records:
 * ``route-16.rst``: the full route after the routing stage's repair breaks
   the slew limit on 205 pins; a second design repair with a 10% margin,
   legalization and another full route leave 12, for 2.5 ps.
+* ``cts-17.rst``: the tree stage with a hold session in mode ``shift`` at
+  TT and FF: 3 hold buffers, +3.67 to +5.15 ps in that mode.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
