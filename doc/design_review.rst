@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L12.
+later runs added L9 to L14.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -376,3 +376,35 @@ Each is followed to a run that shows the cause and the fix.
        better than the extraction (calib-1); the routing stage now
        repairs on layer figures scaled by 1.1 (route-14). Open until a
        database routed that way is extracted.
+   * - L13
+     - 256 pins over the slew limit at SS after routing (signoff-3), where
+       the routing stage's repair had left 61 on the global routes, mostly
+       scan-enable pins of clock-gate copies.
+     - High
+     - Two causes read in the routing stage: the setup repair removes the
+       buffers that the design repair put in (140 in, 138 out on cts-15's
+       database), and the full route after legalization gives some nets
+       longer routes than the first one (29 pins before it, 205 after).
+       A second design repair on the new routes, with a 10% slew margin,
+       then legalization and a further full route, end the stage.
+     - route-16: 205 to 12 pins on the 1.1 scale for 2.5 ps of setup (a
+       trial on route-14's database); route-17, the stage as now written:
+       33 pins, -51.4 ps (route-14: 205, -55.3 ps). A 2-pin net of 197 um
+       from a scan input's port buffer and a clock gate's enable net stay
+       over the limit after both repairs. Open.
+   * - L14
+     - Hold at FF misses by 7.4 ps after routing on 46 endpoints in
+       ``func`` (scan inputs of the fetch unit's ``tag_q``, a literal
+       macro's ``wdata_in``), and by 2.3 ps at TT in ``shift`` on
+       ``s_axil_rready`` (signoff-4).
+     - Medium
+     - The tree stage repairs hold at a 5 ps margin on placement
+       parasitics; a 15 ps margin cost 68 ps of setup (cts-16). The ECO
+       now gives one cell of each failing hold path its slower twin
+       where setup keeps 25 ps (same layout, no wire changes). Mode
+       ``shift`` counts every input from clk's mean arrival, which the
+       flow's mode does not, so the tree stage has a hold session in that
+       mode at TT and FF.
+     - eco-4: 46 to 19 endpoints at FF, -7.38 to -6.65 ps; the rest are
+       scan paths whose launching registers lack setup room. cts-17 for
+       the shift session. Open.

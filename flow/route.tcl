@@ -121,6 +121,24 @@ if {$step eq "global"} {
   report_worst_slack -max
   report_tns
 
+  # The full route gives nets other routes than those that the repair saw:
+  # on route-14's database 205 pins (35 nets) broke the slew limit after
+  # it, where 29 had after the repair (the setup repair takes out buffers
+  # that the design repair put in). A second design repair on the new
+  # routes, legalization and a further full route left 39 pins; with a 10%
+  # slew margin 12 pins, for 2.5 ps of setup (route-16). The margin also
+  # covers part of what the extraction adds (calib-1).
+  puts "Slew misses after the full route: [sta::max_slew_violation_count]"
+  repair_design -slew_margin 10
+  detailed_placement -max_displacement {1500 300}
+  check_placement -verbose
+  route_all $out_dir/congestion_repair2.rpt
+  estimate_parasitics -global_routing
+  puts "After the second design repair"
+  puts "Slew misses: [sta::max_slew_violation_count]"
+  report_worst_slack -max
+  report_tns
+
   # ASAP7 has no antenna rules in its LEF, so this normally finds nothing
   repair_antennas
   check_placement -verbose

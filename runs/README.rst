@@ -62,6 +62,7 @@ eco-4      03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0
 cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -27.0     +18.7    not run   n/a  n/a      n/a
 route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
 cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
+route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -187,6 +188,9 @@ The records:
   legalization and another full route leave 12, for 2.5 ps.
 * ``cts-17.rst``: the tree stage with a hold session in mode ``shift`` at
   TT and FF: 3 hold buffers, +3.67 to +5.15 ps in that mode.
+* ``route-17.rst``: the routing stage with the second design repair on
+  cts-17: -51.4 ps and 33 slew pins on the 1.1 scale (route-14: -55.3 ps,
+  205 pins).
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
