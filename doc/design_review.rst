@@ -386,12 +386,14 @@ Each is followed to a run that shows the cause and the fix.
        database), and the full route after legalization gives some nets
        longer routes than the first one (29 pins before it, 205 after).
        A second design repair on the new routes, with a 10% slew margin,
-       then legalization and a further full route, end the stage.
+       then legalization and a further full route, and an incremental
+       design repair of the nets that this route moves over the limit,
+       end the stage.
      - route-16: 205 to 12 pins on the 1.1 scale for 2.5 ps of setup (a
        trial on route-14's database); route-17, the stage as now written:
-       33 pins, -51.4 ps (route-14: 205, -55.3 ps). A 2-pin net of 197 um
-       from a scan input's port buffer and a clock gate's enable net stay
-       over the limit after both repairs. Open.
+       33 pins, -51.4 ps (route-14: 205, -55.3 ps); route-18, an
+       incremental design repair after the last full route: none, setup
+       unchanged. Open until a database routed that way is extracted.
    * - L14
      - Hold at FF misses by 7.4 ps after routing on 46 endpoints in
        ``func`` (scan inputs of the fetch unit's ``tag_q``, a literal

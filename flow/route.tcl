@@ -139,6 +139,23 @@ if {$step eq "global"} {
   report_worst_slack -max
   report_tns
 
+  # That route again leaves some nets on lower layers than the one before
+  # (a scan input's 197 um net: 396 ps), and each full route moves the
+  # misses. The last round routes only the new buffers and the cells that
+  # legalization moves: 33 slew pins to none, setup unchanged, 3 minutes on
+  # route-17's database (route-18). Without -resistance_aware, which
+  # stopped an incremental route on GRT-0183 (route-11).
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement -max_displacement {1500 300}
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair3.rpt
+  estimate_parasitics -global_routing
+  puts "After the incremental design repair"
+  puts "Slew misses: [sta::max_slew_violation_count]"
+  report_worst_slack -max
+  report_tns
+
   # ASAP7 has no antenna rules in its LEF, so this normally finds nothing
   repair_antennas
   check_placement -verbose

@@ -63,6 +63,7 @@ cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -2
 route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
 cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
 route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
+route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair, trial -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -191,6 +192,8 @@ The records:
 * ``route-17.rst``: the routing stage with the second design repair on
   cts-17: -51.4 ps and 33 slew pins on the 1.1 scale (route-14: -55.3 ps,
   205 pins).
+* ``route-18.rst``: an incremental design repair after route-17's last
+  full route: 33 slew pins to none, setup unchanged, 3 minutes.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
