@@ -64,6 +64,7 @@ route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -1
 cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
 route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
 route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair, trial -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
+signoff-5  03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3.95     -12.4    0         0    111,352  29,941
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -194,6 +195,10 @@ The records:
   205 pins).
 * ``route-18.rst``: an incremental design repair after route-17's last
   full route: 33 slew pins to none, setup unchanged, 3 minutes.
+* ``signoff-5.rst``: the release run of 6464825 (ECO of ea18311):
+  SIGNOFF OPEN, 26 checks pass; setup -42.6 ps at SS on 282 endpoints,
+  hold -12.4 ps at FF, 153 slew pins at SS, port skew 31.9 ps (summary in
+  ``signoff-5.txt``).
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.

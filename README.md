@@ -10,24 +10,27 @@ ports and registers are specified in [doc/interface.rst](doc/interface.rst),
 the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed layout of the release run of 7a345e7 (signoff-3 and signoff-4)](runs/img/route.png)
+![routed layout of the release run of 6464825 (signoff-5)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. The last sign-off run is signoff-4
-(`SIGNOFF OPEN`): the release run's routed database (a clean clone of
-7a345e7, brought to 602038e before its ECO, which changes only the ECO
-script), with the threshold-swap ECO, views and sign-off of ec01c8b. It
-passes 26 checks: the lock, function, equivalence, structure, placement,
-grid, macros, routing (no marker, open or short), DRC, LVS, parasitics,
-power, static drop (2.19% on VDD, 2.37% on VSS), clocks (port skew 46.58
-ps against 46.875 ps, clock slew 42.3 ps), constraints and corners, and
-the project's own scan, X, Vt and floorplan checks pass on its final
-database. Two classes stay open, in `signoff/pending`: setup at SS
-(-32.2 ps on 92 endpoints, TNS -0.93 ns; met at TT and FF) with hold
-(-7.4 ps at FF, -2.3 ps at TT in `shift`), and the slew limit on 259 pins
-at SS. The same routed database without the ECO's swaps gave -85.2 ps
-(signoff-3), and the ECO as first written ran out of memory in its
-detailed route (eco-2).
+its bench, coverage and mutant checks. The last sign-off run is signoff-5
+(`SIGNOFF OPEN`), the release run of a clean clone of 6464825 (brought to
+ea18311 before its ECO, which changes only the ECO script), the first
+whole run with the tree as built and the routing stage's repair on scaled
+layer figures. It passes 26 checks: the lock, function, equivalence,
+structure, placement, grid, macros, routing (no marker, open or short),
+DRC, LVS, parasitics, power, static drop (2.35% on the worse rail), clocks
+(port skew 31.9 ps against 46.875 ps, clock slew 41.0 ps), constraints and
+corners, and the project's own scan, X, Vt and floorplan checks pass on
+its final database. Two classes stay open, in `signoff/pending`: setup at
+SS (-42.6 ps on 282 endpoints, TNS -3.95 ns; met at TT and FF) with hold
+(-12.4 ps at FF, -5.3 ps at TT in `shift`), and the slew limit on 153 pins
+at SS. The previous run on an older tree (signoff-4) missed setup by
+32.2 ps on 92 endpoints, hold by 7.4 ps and slew on 259 pins. The flow
+changes written during signoff-5 (a second and an incremental design
+repair in the routing stage, a hold session in mode `shift`) have been
+judged on global routes (route-16 to route-18, cts-17) but not yet
+routed in detail.
 
 The causes found since signoff-2, each judged before routing:
 
@@ -84,6 +87,22 @@ The causes found since signoff-2, each judged before routing:
 - The detailed route of the current flow (signoff-3) ends with no marker
   after 17 passes in 2.5 hours at 37.8 GB on eight threads (route-5: two
   M4 markers).
+- The ECO also swaps the launching registers of the paths that still fail
+  setup to SLVT where hold keeps 10 ps, and gives one cell of each path
+  that fails hold its slower twin (SLVT to LVT, LVT to RVT) where setup
+  keeps 25 ps; both keep every wire (eco-4: -32.2 to -28.5 ps, 46 to 19
+  hold endpoints at FF on signoff-3's database).
+- The routing stage's setup repair takes out the buffers that its design
+  repair put in, and its full route after legalization moves other nets
+  over the slew limit (205 pins on route-14's database, 29 before it). A
+  second design repair with a 10% slew margin, legalization and another
+  full route, then an incremental design repair, end the stage: 33 and
+  then no slew pins on the 1.1 scale, setup -51.4 ps (route-16 to
+  route-18, L13). These were written after the release run of 6464825
+  had passed its routing stage.
+- The tree stage repairs hold in mode `shift` at TT and FF too, where the
+  register block's inputs count from clk's mean arrival (cts-17, L14). A
+  15 ps hold margin cost 68 ps of setup there (cts-16).
 
 ## Targets and results
 
@@ -110,7 +129,9 @@ routed database, *calib-1* and *route-14* the global-route parasitics
 against the extraction and a routing stage repaired on scaled ones,
 *cts-15* and *route-13* the tree stage with the clock buffers kept from
 repair (72ee384) and its routing stage, and *far-spread-1* the bench's
-spread-latency test. *signoff-1* was the whole sign-off run on the unrouted database
+spread-latency test. *signoff-5* is the release run of a clean clone of
+6464825 (ea18311 from its ECO on), *eco-4* the ECO's register and hold
+swaps on signoff-3's routed database. *signoff-1* was the whole sign-off run on the unrouted database
 of RTL 0083182. Everything rests on the SRAMs' typical-only Liberty views
 with a 10% derate, so every timing figure is an estimate.
 
@@ -124,21 +145,21 @@ with a 10% derate, so every timing figure is an estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -32.2 ps at SS on 92 endpoints (TNS -0.93 ns), +94.5 ps at TT, +141.5 ps at FF; hold -7.4 ps at FF in `func` (46 endpoints) and `shift` (84), -2.3 ps at TT in `shift` (signoff-4, threshold-swap ECO); -85.2 ps at SS without the ECO (signoff-3) | signoff-4, signoff-3 | open |
-| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker; 1,268,374 um of wire on M2 to M7 | signoff-3, signoff-4 | met |
-| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,241 placed in the final database | signoff-3 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 12.6% of the standard cells (7.8% before the ECO) | signoff-4's final database, `make check-vt` | met |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -42.6 ps at SS on 282 endpoints (TNS -3.95 ns), +92.9 ps at TT, +146.6 ps at FF; hold -12.4 ps at FF in `func` (19 endpoints) and `shift` (65), -5.0 ps at TT in `func`, -5.3 ps at TT and -0.6 ps at SS in `shift` (signoff-5); signoff-4 on the older tree: -32.2 ps, hold -7.4 ps | signoff-5, signoff-4 | open |
+| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker (after 9 passes); 1,264,830 um of wire on M2 to M7 | signoff-5 | met |
+| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,352 placed in the final database | signoff-5 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 11.6% of the standard cells | signoff-5's final database, `make check-vt` | met |
 | Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
 | Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
 | Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-4's final database, `make check-scan` | met |
+| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-5's final database, `make check-scan` | met |
 | Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
-| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 46.58 ps at SS (worst `u_near_hist.write_row[0][17]`, early), 31.3 ps at TT, 22.0 ps at FF; clock slew 42.3 ps at TT | signoff-4 | met, by 0.3 ps at SS; the branch that made that register early is no longer made SLVT (cts-15) |
-| Slew and capacitance | Liberty and 320 ps | 259 pins over the slew limit at SS, 59 at TT, 93 at FF, mostly scan-enable pins of clock-gate copies (435 ps); no capacitance miss | signoff-4 | open |
-| Static IR drop | at most 3% per rail | VDD 2.19% at the tag macro `u_tags_high`, VSS 2.37% at a tree buffer | signoff-4 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 31.9 ps, clock slew 41.0 ps (signoff-5, tree as built); 46.58 ps on the older tree (signoff-4) | signoff-5 | met |
+| Slew and capacitance | Liberty and 320 ps | 153 pins over the slew limit at SS, 94 at TT, 98 at FF, the worst the scan-enable pins of clock-gate copies (445 ps); no capacitance miss | signoff-5 | open |
+| Static IR drop | at most 3% per rail | 2.35% on the worse rail (16.4 mV) | signoff-5 | met |
 | Control outputs known after reset | no X | pass | signoff-3's synthesized netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-3 | met |
-| DRC | no class beyond a stock block's | pass on the routed GDS (116 of 580 windows) | signoff-4 | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-5 | met |
+| DRC | no class beyond a stock block's | pass on the routed GDS | signoff-5 | met |
 
 ## What is closed and what is open
 
@@ -147,45 +168,38 @@ line-state protocol and the scan pipeline (`make model`), the complete RTL,
 frozen at 03d2f9e with the outline derived from it, the bench with its
 reference model and directed tests for every review finding, coverage and
 mutants above their bars, constraints for both modes, and the flow through
-detailed routing, GDS and the hand-off package, with a whole sign-off run of
-the current flow's routed database from a clean clone (signoff-3), where
-routing, static drop and the clock checks now pass. Every flow stage has a script and a make
+detailed routing, GDS and the hand-off package, with a whole release run
+from a clean clone of 6464825 (signoff-5), where routing, static drop and
+the clock checks pass. Every flow stage has a script and a make
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
-routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L12)
-follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of db3c29b with an empty HOME
-in 11 minutes on eight cores.
+routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L14)
+follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of 5dee2dc with an empty HOME
+in 16 minutes on seven cores (`CPUS=8-14 THREADS=7`, beside a release run).
 
 Open, in order of work:
 
-- Setup at SS on the routes: -32.2 ps with the threshold-swap ECO
-  (signoff-4), -85.2 ps without it, against -37.4 ps on the same
-  database's global routes; the paths left, in the fetch unit, are already
-  SLVT. The repair before the detailed route works on global-route
-  parasitics that read wire capacitance about 10% low, and 20 to 30% low
-  on the worst path's nets (calib-1); repairing on layer figures scaled by
-  1.1 leaves the routing stage 25 ps better on that scale (route-14). The
-  routing stage now repairs on that scale; no database routed with it has
-  been extracted yet. The ECO cannot add cells
+- Setup at SS on the routes: -42.6 ps on 282 endpoints after the ECO
+  (signoff-5), -89.3 ps on its extraction before it, where the routing
+  stage's global routes, repaired on layer figures scaled by 1.1, read
+  -55.3 ps. The worst paths start at the fetch unit's `commit_q[6]` with
+  64 ps of clock skew against them: the tree's branch-to-branch skew now
+  costs more than the logic on those paths. The ECO cannot add cells
   without a whole detailed route (eco-2, L12).
-- Hold: -7.4 ps at FF and -2.3 ps at TT in `shift`, at scan inputs and a
-  literal macro's write data (signoff-4), after the tree stage's repair
-  with a 5 ps margin; no hold repair runs after the tree stage.
-- Slew: 259 pins at SS, mostly the scan-enable pins of clock-gate copies,
-  which the routing stage's repair on global routes leaves at 61 pins.
-- Tree skew: with the clock buffers kept from repair (cts-15) the tree is
-  as built, but paths from late gated registers to early ungated ones
-  then limit the routing stage at -50.9 ps (route-13); the port skew of
-  signoff-3 passed by 0.3 ps on the older tree.
+- Hold: -12.4 ps at FF at scan inputs whose launching registers leave the
+  ECO's slower twins no setup room, and -5.3 ps at TT in `shift` at
+  `s_axil_rready`, which the tree stage's session in mode `shift` (cts-17)
+  now repairs before routing; not yet routed.
+- Slew: 153 pins at SS (signoff-5). The routing stage now ends with none
+  on its global routes (route-18); not yet routed.
+- The release: signoff-5 ran the whole flow from a clean clone in about 4.5
+  hours (detailed route 1.9 hours at 37.9 GB, ECO 20 minutes, sign-off 46
+  minutes). The flow of 77ed2cb (routing stage and tree stage changed
+  after signoff-5's stages had run) has not had a release run.
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
-- The release: a clean `make signoff` takes about five hours at the
-  measured stage times (detailed route 2.5 hours, ECO 12 minutes, sign-off
-  43 minutes). signoff-4 ran the present ECO, views and sign-off on the
-  routed database of 7a345e7's release run, not from a clean clone of one
-  commit; the tree-stage change of 72ee384 has not been detail-routed.
-- Placed cells exceed 100,000: the final database holds 111,241
+- Placed cells exceed 100,000: the final database holds 111,352
   standard cells with the tree, repair and hold cells; the synthesized
   count (92,265) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
@@ -214,8 +228,9 @@ timer read them, the macro plan, pin, strap, bump and keep-out tables, the
 clock arrivals, the scan chains and a `MANIFEST.txt` with a line on each
 file. The models rest on the SRAMs' typical-only views and are estimates.
 [doc/integration.rst](doc/integration.rst) tells the top level how to
-place, power, clock, reset, test and time the block. The package was last
-built from signoff-4's final database.
+place, power, clock, reset, test and time the block; its figures come from
+signoff-4 and its views. The package was last built from signoff-5's final
+database, whose views were not read again this time.
 
 ## Using the repository
 
