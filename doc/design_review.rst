@@ -357,7 +357,8 @@ Each is followed to a run that shows the cause and the fix.
        their enable nets need buffers.
      - cts-15: port registers -23.2..+35.0 ps at SS at the end of the
        stage, no SLVT tree buffer, setup -18.2 ps. ``make clock-report``
-       now reads the stage's final database.
+       now reads the stage's final database. signoff-5, routed: port skew
+       31.9 ps (signoff-4: 46.58 ps).
    * - L12
      - The ECO stops in its detailed route, out of memory (eco-2), and
        after extraction the routed database misses setup by 85.2 ps
@@ -374,8 +375,10 @@ Each is followed to a run that shows the cause and the fix.
        at the abort); eco-3, the ECO as threshold swaps on the same
        database: -85.2 to -32.2 ps. Setup on the global routes read 48 ps
        better than the extraction (calib-1); the routing stage now
-       repairs on layer figures scaled by 1.1 (route-14). Open until a
-       database routed that way is extracted.
+       repairs on layer figures scaled by 1.1 (route-14). signoff-5, the
+       first database routed that way: -89.3 ps on the extraction before
+       the ECO against -55.3 ps on the scaled global routes, -42.6 ps
+       after it. Open.
    * - L13
      - 256 pins over the slew limit at SS after routing (signoff-3), where
        the routing stage's repair had left 61 on the global routes, mostly

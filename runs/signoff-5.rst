@@ -68,9 +68,14 @@ Setup is worse: the five worst paths in the report all start at
 registers. On the worst, the launching register is clocked at 366.7 ps
 and the capturing one at 302.4 ps, so 64.3 ps of skew (11.3 ps of it
 given back as reconvergence pessimism) stand against a path that misses
-by 42.6 ps. Which branches of the tree the two registers hang on was not
-read here; route-13 found late gated against early ungated branches on
-its worst paths. The worst hold miss is a scan input
+by 42.6 ps. Neither register is behind a clock gate: ``commit_q[6]``
+hangs on leaf ``clkbuf_leaf_84_clk`` behind two leaf delay buffers
+(``clock_delay_37`` and ``clock_delay_37_second``, 50.1 ps between them),
+``state_q[198]`` on ``clkbuf_leaf_498_clk`` behind one
+(``clock_delay_249``, 24.1 ps). The tree stage gives a leaf a second
+delay buffer when its registers come more than 20 ps early on placement
+parasitics (cts-14); on the routes that made ``commit_q[6]``'s leaf the
+late one of this pair. The worst hold miss is a scan input
 (``u_scan.s3_q[111]`` to ``u_fetch.tag_q[2549]/SI``, capture clock 46 ps
 late) whose launching register has no setup room for the ECO's slower
 twin; mode ``shift`` also misses at the register block's input
