@@ -63,7 +63,7 @@ cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -2
 route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
 cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
 route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
-route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair, trial -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
+route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair        -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
 signoff-5  03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3.95     -12.4    0         0    111,352  29,941
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
