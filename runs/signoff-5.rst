@@ -72,10 +72,28 @@ by 42.6 ps. Neither register is behind a clock gate: ``commit_q[6]``
 hangs on leaf ``clkbuf_leaf_84_clk`` behind two leaf delay buffers
 (``clock_delay_37`` and ``clock_delay_37_second``, 50.1 ps between them),
 ``state_q[198]`` on ``clkbuf_leaf_498_clk`` behind one
-(``clock_delay_249``, 24.1 ps). The tree stage gives a leaf a second
-delay buffer when its registers come more than 20 ps early on placement
-parasitics (cts-14); on the routes that made ``commit_q[6]``'s leaf the
-late one of this pair. The worst hold miss is a scan input
+(``clock_delay_249``, 24.1 ps). The two clock paths part at the root
+buffer, so the 5% derate of the late launch and the early capture acts
+on nearly all of their 300 to 370 ps, and reconvergence gives back only
+11.3 ps.
+
+A scratch session on this run's final database (SS alone, its SPEF, mode
+``func``) read the late clock arrival at the 19,711 register clock pins
+(mean 360.3 ps), grouped by what drives them:
+
+=============================  =========  ========================
+Leaf driver                    Registers  From the mean (ps)
+=============================  =========  ========================
+Clock gate                     15,349     -32.0 to +42.7, mean +5.2
+Second leaf delay buffer       381        -12.5 to +11.1, mean +0.1
+First leaf delay buffer        1,805      -26.3 to +14.0, mean -9.2
+Other (leaf buffers, the       2,176      -111.7 to +0.2, mean -28.7
+register block's tree)
+=============================  =========  ========================
+
+The second delay buffers of cts-14 centre their registers on the mean
+after routing; the registers behind one delay buffer come early, and
+``state_q[198]`` is among the earliest of them. The worst hold miss is a scan input
 (``u_scan.s3_q[111]`` to ``u_fetch.tag_q[2549]/SI``, capture clock 46 ps
 late) whose launching register has no setup room for the ECO's slower
 twin; mode ``shift`` also misses at the register block's input

@@ -183,9 +183,10 @@ Open, in order of work:
   (signoff-5), -89.3 ps on its extraction before it, where the routing
   stage's global routes, repaired on layer figures scaled by 1.1, read
   -55.3 ps. The worst paths start at the fetch unit's `commit_q[6]` with
-  64 ps of clock skew against them: its leaf has the tree stage's second
-  leaf delay buffer (cts-14), given on placement parasitics, and the
-  capturing `state_q` leaf one. The ECO cannot add cells
+  64 ps of clock skew against them: their clock paths part at the root,
+  so the 5% derate acts on 300 to 370 ps of insertion, and the capturing
+  `state_q` registers, behind one leaf delay buffer, come early (that
+  group at -26.3 to +14.0 ps of the mean on the routes). The ECO cannot add cells
   without a whole detailed route (eco-2, L12).
 - Hold: -12.4 ps at FF at scan inputs whose launching registers leave the
   ECO's slower twins no setup room, and -5.3 ps at TT in `shift` at
