@@ -75,7 +75,9 @@ hangs on leaf ``clkbuf_leaf_84_clk`` behind two leaf delay buffers
 (``clock_delay_249``, 24.1 ps). The two clock paths part at the root
 buffer, so the 5% derate of the late launch and the early capture acts
 on nearly all of their 300 to 370 ps, and reconvergence gives back only
-11.3 ps.
+11.3 ps. With the derates divided out (launch 366.7/1.05, capture
+302.4/0.95), about 31 ps of the 64.3 ps are nominal skew and 22 ps,
+net of that credit, the derate.
 
 A scratch session on this run's final database (SS alone, its SPEF, mode
 ``func``) read the late clock arrival at the 19,711 register clock pins
