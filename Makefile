@@ -87,7 +87,7 @@ $(BUILD)/place/global.odb: flow/place.tcl flow/scan.tcl $(FLOW_FILES) $(SDC) $(B
 
 # Clock tree, with setup and hold repair once port budgets follow the tree
 cts: $(BUILD)/cts/$(DESIGN).odb
-$(BUILD)/cts/$(DESIGN).odb: flow/cts.tcl $(FLOW_FILES) $(SDC) $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/cts/$(DESIGN).odb: flow/cts.tcl flow/ports.tcl $(FLOW_FILES) $(SDC) $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -40 $(@D)/cts.log; exit 1; }

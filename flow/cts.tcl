@@ -530,6 +530,159 @@ if {$step eq "tree"} {
   repair_design
   repair_timing -setup -repair_tns 0 -max_iterations $repair_iterations
 
+  # Useful skew at the leaf delay buffers. After the first setup repair the
+  # worst paths still start at registers whose clock comes late: in the
+  # routing stage of cts-17 the launching registers of the failing paths
+  # were clocked 0 to 20 ps after the capturing ones on most of them
+  # (u_rob.head_valid_q 24 ps after the mean, behind a second leaf delay
+  # buffer). A register whose outputs fail setup while its data input has
+  # room is moved one leaf delay buffer up its clock path (from a second
+  # delay buffer to the first, from the first to the leaf), and one whose
+  # data input fails while its outputs have room one buffer down (from the
+  # leaf to its delay buffer, from the first delay buffer to a second). The
+  # move must leave the worse of the two sides better than before, with
+  # skew_guard to spare. A port register moves only where it stays within
+  # skew_port_window of the mean at SS, under two thirds of the port window, since
+  # that window counts from the mean and the routes move the arrivals
+  # again. Registers behind clock gates keep their clock, and so do those
+  # of cfg_clk. Hold is repaired after the moves.
+  set skew_step 25.0
+  set skew_guard 5.0
+  set skew_port_window 30.0
+  source [file join [file dirname [info script]] ports.tcl]
+  set skew_ports [port_registers $block]
+  proc pin_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      return 1e9
+    }
+    return $slack
+  }
+  proc skew_pass {pass} {
+    # decisions are taken on one timing state, then applied
+    set moves {}
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set name [plain_name $inst]
+      if {[dict exists $::skew_moved $name]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$clock getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set driver_name [$driver_inst getName]
+      if {[string match clock_delay_*_second $driver_name]} {
+        set kind second
+      } elseif {[string match clock_delay_* $driver_name]} {
+        set kind delay
+      } elseif {[string match clkbuf_* $driver_name]} {
+        set kind leaf
+      } else {
+        continue
+      }
+      set data [get_pins -quiet $name/D]
+      if {![llength $data] || [get_name [get_property [get_pins $name/CLK] clocks]] ne "clk"} {
+        continue
+      }
+      set slack_in [pin_slack $data]
+      set slack_out 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set slack_out [expr {min($slack_out, [pin_slack [get_pins [pin_name $iterm]]])}]
+        }
+      }
+      # a port register may move only within skew_port_window of the mean
+      set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $::skew_mean}]
+      set port [dict exists $::skew_ports $name]
+      if {$slack_out < 0 && $slack_in - $::skew_step - $::skew_guard > $slack_out && $kind ne "leaf"
+          && (!$port || abs($offset - $::skew_step) <= $::skew_port_window)} {
+        lappend moves [list $inst $clock $driver_inst $kind earlier]
+      } elseif {$slack_in < 0 && $slack_out - $::skew_step - $::skew_guard > $slack_in && $kind ne "second"
+          && (!$port || abs($offset + $::skew_step) <= $::skew_port_window)} {
+        lappend moves [list $inst $clock $driver_inst $kind later]
+      }
+    }
+    set earlier 0
+    set later 0
+    set added 0
+    foreach move $moves {
+      lassign $move inst clock driver_inst kind direction
+      dict set ::skew_moved [plain_name $inst] $direction
+      if {$direction eq "earlier"} {
+        set target [[$driver_inst findITerm A] getNet]
+        incr earlier
+      } else {
+        if {$kind eq "leaf"} {
+          # the delay buffer of this leaf, if it has one
+          set target ""
+          foreach iterm [[$clock getNet] getITerms] {
+            set other [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clock_delay_* [$other getName]]
+                && ![string match *_second [$other getName]]} {
+              set target [[$other findITerm Y] getNet]
+              break
+            }
+          }
+          if {$target eq ""} {
+            dict unset ::skew_moved [plain_name $inst]
+            continue
+          }
+        } else {
+          set second_name "[$driver_inst getName]_second"
+          set second [$::block findInst $second_name]
+          if {$second eq "NULL"} {
+            set second [odb::dbInst_create $::block [$driver_inst getMaster] $second_name]
+            set net [odb::dbNet_create $::block ${second_name}_net]
+            $net setSigType CLOCK
+            [$second findITerm A] connect [[$driver_inst findITerm Y] getNet]
+            [$second findITerm Y] connect $net
+            lassign [$clock getAvgXY] found x y
+            $second setLocation $x $y
+            $second setPlacementStatus PLACED
+            $second setDoNotTouch 1
+            incr added
+          }
+          set target [[$second findITerm Y] getNet]
+        }
+        incr later
+      }
+      $clock disconnect
+      $clock connect $target
+    }
+    puts [format "Useful skew, pass %d: %d registers one delay buffer earlier, %d later, %d second delay buffers added" \
+      $pass $earlier $later $added]
+    return [expr {$earlier + $later}]
+  }
+  set skew_moved {}
+  foreach pass {1 2} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      if {[get_name [get_property $pin clocks]] eq "clk" && ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    set skew_mean [expr {$sum / $count}]
+    if {![skew_pass $pass]} {
+      break
+    }
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+  }
+
   # Hold repair may use the delay cells, which the flow's list of cells
   # otherwise bars. Hold paths that start or end at cfg_clk are left to the
   # next session, which loads the fast corner alone.

@@ -129,7 +129,14 @@ if {$step eq "global"} {
   # slew margin 12 pins, for 2.5 ps of setup (route-16). The margin also
   # covers part of what the extraction adds (calib-1).
   puts "Slew misses after the full route: [sta::max_slew_violation_count]"
-  repair_design -slew_margin 10
+  # The reroute of the repaired nets inside this repair can stop on
+  # GRT-0183 (heap underflow in the router's 3D maze search); on the tree of
+  # cts-18 it did. The repair then stands where it stopped: the full route
+  # below routes every net again, and the incremental round after it
+  # repairs slew once more.
+  if {[catch {repair_design -slew_margin 10} message]} {
+    puts "Second design repair stopped: $message"
+  }
   detailed_placement -max_displacement {1500 300}
   check_placement -verbose
   route_all $out_dir/congestion_repair2.rpt

@@ -65,6 +65,9 @@ cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0
 route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
 route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair        -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
 signoff-5  03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3.95     -12.4    0         0    111,352  29,941
+signoff-6  03d2f9e (ROB_DEPTH 64)  release run of 45b13ff           -42.4     -2.10     -14.3    0         0    n/a      n/a
+cts-18     03d2f9e (ROB_DEPTH 64)  tree, useful skew (b3)           -23.6     -0.18     +2.77    not run   n/a  n/a      n/a
+route-19   03d2f9e (ROB_DEPTH 64)  routing stage on cts-18          -29.7     -2.58     n/a      0         n/a  n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -199,6 +202,10 @@ The records:
   SIGNOFF OPEN, 26 checks pass; setup -42.6 ps at SS on 282 endpoints,
   hold -12.4 ps at FF, 153 slew pins at SS, port skew 31.9 ps (summary in
   ``signoff-5.txt``).
+* ``signoff-6.rst``: the release run of 45b13ff: SIGNOFF OPEN, 26 pass;
+  setup -42.4 ps on 177 endpoints, hold -14.3 ps, slew only 6 pins at FF.
+* ``cts-18.rst``: useful skew at the leaf delay buffers; with route-19 on
+  global routes -29.7 ps, TNS -2.58 ns (route-18: -51.4, -14.8).
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
