@@ -19,6 +19,10 @@ file mkdir $out_dir
 # after the stage fell from -18.2 to -86.4 ps (cts-16). The ECO slows cells
 # of the paths that still fail (eco-4).
 set hold_margin 5
+# Scan inputs behind a register whose setup slack at SS after the tree is
+# below scan_launch_slack take scan_hold_margin instead (both in ps)
+set scan_launch_slack 75
+set scan_hold_margin 25
 set step tree
 if {[info exists ::env(CTS_STEP)]} {
   set step $::env(CTS_STEP)
@@ -43,6 +47,40 @@ proc driver_of {net} {
     }
   }
   return NULL
+}
+
+# The scan inputs whose chain predecessor, through any buffers, is a
+# register with less than the given setup slack at its output
+proc scan_inputs_after_critical {block limit} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$scan_input getNet]]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set input NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
+      }
+      if {$input eq "NULL"} {
+        set driver NULL
+        break
+      }
+      set driver [driver_of [$input getNet]]
+    }
+    if {$driver eq "NULL" || ![is_register [$driver getInst]]} {
+      continue
+    }
+    set slack [get_property [get_pins [pin_name $driver]] slack_max]
+    if {$slack < $limit} {
+      lappend pins [get_pins [pin_name $scan_input]]
+    }
+  }
+  return $pins
 }
 
 proc pin_name {iterm} {
@@ -704,6 +742,34 @@ if {$step eq "tree"} {
   set_false_path -hold -to [get_clocks cfg_clk]
   set_false_path -hold -from [get_clocks cfg_clk]
   repair_timing -hold -hold_margin $hold_margin
+
+  # A scan input whose chain predecessor launches a near-critical setup path
+  # takes a larger hold margin. The ECO fixes hold by giving a cell of the
+  # path its slower twin where setup leaves room, but such a path has no
+  # cell besides that register; and the ECO gives those registers their
+  # faster twins when setup fails on the routes. Those scan inputs missed
+  # hold by up to 14.3 ps at FF after routing (signoff-6). Their setup has
+  # the whole cycle, so the delay cells cost no setup; every other
+  # endpoint is left out of this repair.
+  set scan_pins [scan_inputs_after_critical $block $scan_launch_slack]
+  set scan_names [dict create]
+  foreach pin $scan_pins {
+    dict set scan_names [get_full_name $pin] 1
+  }
+  set other_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $scan_names [get_full_name $pin]]} {
+      lappend other_pins $pin
+    }
+  }
+  puts "Scan inputs after registers with less than $scan_launch_slack ps of setup slack: [llength $scan_pins], hold margin $scan_hold_margin ps"
+  if {[llength $scan_pins]} {
+    set_false_path -hold -to $other_pins
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $scan_hold_margin
+    unset_path_exceptions -hold -to $other_pins
+    unset_path_exceptions -hold -to [all_outputs]
+  }
   unset_path_exceptions -hold -to [get_clocks cfg_clk]
   unset_path_exceptions -hold -from [get_clocks cfg_clk]
   detailed_placement -max_displacement {1500 300}
