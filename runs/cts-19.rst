@@ -31,7 +31,7 @@ Design area                               29,903 um2     29,952 um2
 ========================================  =============  =================
 
 Of the 645 scan inputs whose predecessor has less than 75 ps of setup
-slack at the end of the release run's stage, 453 had less than 25 ps of
+slack at the end of the release run's stage, 456 had less than 25 ps of
 hold slack at FF in functional mode (3 below 5 ps); in this flow 6 do (2
 between 10 and 15 ps, 4 between 20 and 25 ps), after the legalization and
 the sessions that follow. Scan inputs in all with less than 30 ps at FF:
