@@ -8,6 +8,8 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 if {$step eq "global"} {
   read_db $build_dir/cts/$design.odb
+} elseif {$step eq "global2"} {
+  read_db $out_dir/repaired2.odb
 } else {
   read_db $out_dir/global.odb
 }
@@ -43,6 +45,8 @@ if {$scaled != 6} {
 }
 puts "Layer resistance and capacitance of M2 to M7 scaled by $rc_scale"
 
+# The routing stage runs in two sessions: ROUTE_STEP global up to the second
+# design repair, which it writes to repaired2.odb, and global2 from there
 if {$step eq "global"} {
   # The keep-out must stay free of wires below M5: each of M1 to M4 needs an
   # obstruction over the whole placement blockage
@@ -66,7 +70,9 @@ if {$step eq "global"} {
     }
   }
   puts "Keep-out obstructed on M1 to M4"
+}
 
+if {$step eq "global" || $step eq "global2"} {
   # global route
   set_global_routing_layer_adjustment M2-M7 $route_adjustment
   # ROUTE_CONGESTION=allow lets a first pass go on with overflow
@@ -82,6 +88,9 @@ if {$step eq "global"} {
     global_route -congestion_report_file $report -congestion_iterations 100 \
       -critical_nets_percentage 10 -resistance_aware -verbose {*}$::congestion
   }
+}
+
+if {$step eq "global"} {
   route_all $out_dir/congestion.rpt
   estimate_parasitics -global_routing
   puts "After global route"
@@ -129,14 +138,26 @@ if {$step eq "global"} {
   # slew margin 12 pins, for 2.5 ps of setup (route-16). The margin also
   # covers part of what the extraction adds (calib-1).
   puts "Slew misses after the full route: [sta::max_slew_violation_count]"
-  # The reroute of the repaired nets inside this repair can stop on
-  # GRT-0183 (heap underflow in the router's 3D maze search); on the tree of
-  # cts-18 it did. The repair then stands where it stopped: the full route
-  # below routes every net again, and the incremental round after it
-  # repairs slew once more.
+  # The reroute of the repaired nets inside this repair stopped on GRT-0183
+  # (heap underflow in the router's 3D maze search) on the tree of cts-18,
+  # twice, and the full route after it then failed on the router's broken
+  # state (an index out of range in its tree edges, in the release run of
+  # 6041da1). The incremental routes without -resistance_aware did not stop
+  # (route-11, route-18), so the repair's reroutes go without it; every net
+  # is routed again with it below. Should the error come all the same, the
+  # repair stands where it stopped, and the stage goes on in a new session
+  # from the database written here, with a fresh router.
+  grt::set_resistance_aware 0
   if {[catch {repair_design -slew_margin 10} message]} {
     puts "Second design repair stopped: $message"
   }
+  write_db $out_dir/repaired2.odb
+  set ::env(ROUTE_STEP) global2
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr
+  exit
+}
+
+if {$step eq "global2"} {
   detailed_placement -max_displacement {1500 300}
   check_placement -verbose
   route_all $out_dir/congestion_repair2.rpt
