@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L14.
+later runs added L9 to L16.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -413,3 +413,28 @@ Each is followed to a run that shows the cause and the fix.
      - eco-4: 46 to 19 endpoints at FF, -7.38 to -6.65 ps; the rest are
        scan paths whose launching registers lack setup room. cts-17 for
        the shift session. Open.
+   * - L15
+     - Hold at FF still misses by 14.3 ps after the ECO (signoff-6), worst
+       ``u_control.u_scan.s3_q[111]`` to ``u_control.u_fetch.tag_q[2549]/SI``:
+       a scan input straight after a register that launches near-critical
+       setup paths. Such a path has no cell that the ECO may slow, and the
+       ECO gives that register its faster twin when setup fails.
+     - Medium
+     - The tree stage repairs hold with a 25 ps margin on the scan inputs
+       whose predecessor has less than 75 ps of setup slack at SS, and on
+       no other endpoint (their setup has the whole cycle). A 25 ps margin
+       on every scan input would have taken 14,334 of the 17,630.
+     - cts-19: 741 scan inputs, 487 hold buffers, setup unchanged at
+       -23.63 ps at the end of the stage; not yet routed.
+   * - L16
+     - The routing stage's second design repair stopped on GRT-0183 (heap
+       underflow in the router's 3D maze search) on the tree of cts-18,
+       and in the release run of 6041da1 the full route after it aborted
+       on the router's broken state.
+     - High
+     - That repair reroutes its nets without ``-resistance_aware`` (the
+       incremental routes without it never stopped: route-11, route-18),
+       and the stage writes ``repaired2.odb`` and goes on in a new session
+       with a fresh router, whether the repair ended or stopped.
+     - Not yet shown: the release run of a33d019 (signoff-7) is the first
+       to route this way.
