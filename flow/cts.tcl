@@ -574,10 +574,14 @@ if {$step eq "tree"} {
   # were clocked 0 to 20 ps after the capturing ones on most of them
   # (u_rob.head_valid_q 24 ps after the mean, behind a second leaf delay
   # buffer). A register whose outputs fail setup while its data input has
-  # room is moved one leaf delay buffer up its clock path (from a second
-  # delay buffer to the first, from the first to the leaf), and one whose
-  # data input fails while its outputs have room one buffer down (from the
-  # leaf to its delay buffer, from the first delay buffer to a second). The
+  # room is moved one leaf delay buffer up its clock path (from a third
+  # delay buffer to the second, from a second to the first, from the first
+  # to the leaf), and one whose data input fails while its outputs have room
+  # one buffer down (from the leaf to its delay buffer, from the first delay
+  # buffer to a second, from a second to a third). The third level serves
+  # registers of early branches: the fetch unit's state_q bits behind a
+  # second delay buffer still came 53 ps before the mean, and rst_n reached
+  # them 23.6 ps late after the tree (the release run of 6041da1). The
   # move must leave the worse of the two sides better than before, with
   # skew_guard to spare. A port register moves only where it stays within
   # skew_port_window of the mean at SS, under two thirds of the port window, since
@@ -618,7 +622,9 @@ if {$step eq "tree"} {
       }
       set driver_inst [$driver getInst]
       set driver_name [$driver_inst getName]
-      if {[string match clock_delay_*_second $driver_name]} {
+      if {[string match clock_delay_*_third $driver_name]} {
+        set kind third
+      } elseif {[string match clock_delay_*_second $driver_name]} {
         set kind second
       } elseif {[string match clock_delay_* $driver_name]} {
         set kind delay
@@ -644,7 +650,7 @@ if {$step eq "tree"} {
       if {$slack_out < 0 && $slack_in - $::skew_step - $::skew_guard > $slack_out && $kind ne "leaf"
           && (!$port || abs($offset - $::skew_step) <= $::skew_port_window)} {
         lappend moves [list $inst $clock $driver_inst $kind earlier]
-      } elseif {$slack_in < 0 && $slack_out - $::skew_step - $::skew_guard > $slack_in && $kind ne "second"
+      } elseif {$slack_in < 0 && $slack_out - $::skew_step - $::skew_guard > $slack_in && $kind ne "third"
           && (!$port || abs($offset + $::skew_step) <= $::skew_port_window)} {
         lappend moves [list $inst $clock $driver_inst $kind later]
       }
@@ -675,7 +681,7 @@ if {$step eq "tree"} {
             continue
           }
         } else {
-          set second_name "[$driver_inst getName]_second"
+          set second_name "[$driver_inst getName]_[expr {$kind eq "delay" ? "second" : "third"}]"
           set second [$::block findInst $second_name]
           if {$second eq "NULL"} {
             set second [odb::dbInst_create $::block [$driver_inst getMaster] $second_name]
