@@ -87,7 +87,7 @@ $(BUILD)/place/global.odb: flow/place.tcl flow/scan.tcl $(FLOW_FILES) $(SDC) $(B
 
 # Clock tree, with setup and hold repair once port budgets follow the tree
 cts: $(BUILD)/cts/$(DESIGN).odb
-$(BUILD)/cts/$(DESIGN).odb: flow/cts.tcl flow/ports.tcl $(FLOW_FILES) $(SDC) $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/cts/$(DESIGN).odb: flow/cts.tcl flow/ports.tcl flow/skew.tcl $(FLOW_FILES) $(SDC) $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -40 $(@D)/cts.log; exit 1; }
@@ -95,7 +95,7 @@ $(BUILD)/cts/$(DESIGN).odb: flow/cts.tcl flow/ports.tcl $(FLOW_FILES) $(SDC) $(B
 
 # Global route and its repair come first, so that congestion and timing can
 # be judged before the long detailed route
-$(BUILD)/route/global.odb: flow/route.tcl $(FLOW_FILES) $(SDC) $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/route/global.odb: flow/route.tcl flow/ports.tcl flow/skew.tcl $(FLOW_FILES) $(SDC) $(BUILD)/cts/$(DESIGN).odb
 	mkdir -p $(@D)
 	ROUTE_STEP=global $(RUN) $(@D)/time_global.txt $(OPENROAD) flow/route.tcl > $(@D)/global.log 2>&1 \
 	  || { tail -40 $(@D)/global.log; exit 1; }

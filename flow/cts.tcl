@@ -1,5 +1,7 @@
 # Clock tree, port budgets from the built tree, then setup and hold repair
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 set_thread_count $threads
 
 set out_dir $build_dir/cts
@@ -40,15 +42,6 @@ proc run_step {name} {
   exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit [info script] >@ stdout 2>@ stderr
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # The scan inputs whose chain predecessor, through any buffers, is a
 # register with less than the given setup slack at its output
 proc scan_inputs_after_critical {block limit} {
@@ -81,10 +74,6 @@ proc scan_inputs_after_critical {block limit} {
     }
   }
   return $pins
-}
-
-proc pin_name {iterm} {
-  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc reports {} {
@@ -591,132 +580,10 @@ if {$step eq "tree"} {
   set skew_step 25.0
   set skew_guard 5.0
   set skew_port_window 30.0
-  source [file join [file dirname [info script]] ports.tcl]
   set skew_ports [port_registers $block]
-  proc pin_slack {pin} {
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack]} {
-      return 1e9
-    }
-    return $slack
-  }
-  proc skew_pass {pass} {
-    # decisions are taken on one timing state, then applied
-    set moves {}
-    foreach inst [$::block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      set name [plain_name $inst]
-      if {[dict exists $::skew_moved $name]} {
-        continue
-      }
-      set clock [$inst findITerm CLK]
-      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-      }
-      set driver [driver_of [$clock getNet]]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set driver_inst [$driver getInst]
-      set driver_name [$driver_inst getName]
-      if {[string match clock_delay_*_third $driver_name]} {
-        set kind third
-      } elseif {[string match clock_delay_*_second $driver_name]} {
-        set kind second
-      } elseif {[string match clock_delay_* $driver_name]} {
-        set kind delay
-      } elseif {[string match clkbuf_* $driver_name]} {
-        set kind leaf
-      } else {
-        continue
-      }
-      set data [get_pins -quiet $name/D]
-      if {![llength $data] || [get_name [get_property [get_pins $name/CLK] clocks]] ne "clk"} {
-        continue
-      }
-      set slack_in [pin_slack $data]
-      set slack_out 1e9
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set slack_out [expr {min($slack_out, [pin_slack [get_pins [pin_name $iterm]]])}]
-        }
-      }
-      # a port register may move only within skew_port_window of the mean
-      set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $::skew_mean}]
-      set port [dict exists $::skew_ports $name]
-      if {$slack_out < 0 && $slack_in - $::skew_step - $::skew_guard > $slack_out && $kind ne "leaf"
-          && (!$port || abs($offset - $::skew_step) <= $::skew_port_window)} {
-        lappend moves [list $inst $clock $driver_inst $kind earlier]
-      } elseif {$slack_in < 0 && $slack_out - $::skew_step - $::skew_guard > $slack_in && $kind ne "third"
-          && (!$port || abs($offset + $::skew_step) <= $::skew_port_window)} {
-        lappend moves [list $inst $clock $driver_inst $kind later]
-      }
-    }
-    set earlier 0
-    set later 0
-    set added 0
-    foreach move $moves {
-      lassign $move inst clock driver_inst kind direction
-      dict set ::skew_moved [plain_name $inst] $direction
-      if {$direction eq "earlier"} {
-        set target [[$driver_inst findITerm A] getNet]
-        incr earlier
-      } else {
-        if {$kind eq "leaf"} {
-          # the delay buffer of this leaf, if it has one
-          set target ""
-          foreach iterm [[$clock getNet] getITerms] {
-            set other [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match clock_delay_* [$other getName]]
-                && ![string match *_second [$other getName]]} {
-              set target [[$other findITerm Y] getNet]
-              break
-            }
-          }
-          if {$target eq ""} {
-            dict unset ::skew_moved [plain_name $inst]
-            continue
-          }
-        } else {
-          set second_name "[$driver_inst getName]_[expr {$kind eq "delay" ? "second" : "third"}]"
-          set second [$::block findInst $second_name]
-          if {$second eq "NULL"} {
-            set second [odb::dbInst_create $::block [$driver_inst getMaster] $second_name]
-            set net [odb::dbNet_create $::block ${second_name}_net]
-            $net setSigType CLOCK
-            [$second findITerm A] connect [[$driver_inst findITerm Y] getNet]
-            [$second findITerm Y] connect $net
-            lassign [$clock getAvgXY] found x y
-            $second setLocation $x $y
-            $second setPlacementStatus PLACED
-            $second setDoNotTouch 1
-            incr added
-          }
-          set target [[$second findITerm Y] getNet]
-        }
-        incr later
-      }
-      $clock disconnect
-      $clock connect $target
-    }
-    puts [format "Useful skew, pass %d: %d registers one delay buffer earlier, %d later, %d second delay buffers added" \
-      $pass $earlier $later $added]
-    return [expr {$earlier + $later}]
-  }
   set skew_moved {}
   foreach pass {1 2} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-      if {[get_name [get_property $pin clocks]] eq "clk" && ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-      }
-    }
-    set skew_mean [expr {$sum / $count}]
+    set skew_mean [skew_mean_arrival]
     if {![skew_pass $pass]} {
       break
     }

@@ -1,6 +1,21 @@
-# Port registers of the block: those that a data input reaches through
-# logic, and those that reach an output. Clock, resets, scan and cfg_clken
-# are left out. Read by the tree stage and by the clock report.
+# Netlist helpers, and the port registers of the block: those that a data
+# input reaches through logic, and those that reach an output. Clock,
+# resets, scan and cfg_clken are left out. Read by the tree stage, the
+# routing stage and the clock report.
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 
 proc is_register {inst} {
   foreach iterm [$inst getITerms] {

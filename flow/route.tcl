@@ -1,6 +1,8 @@
 # Routing: global route with timing repair and antenna repair on its
 # parasitics (ROUTE_STEP global), then detailed route (ROUTE_STEP detail)
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 set_thread_count $threads
 
 set out_dir $build_dir/route
@@ -148,9 +150,32 @@ if {$step eq "global"} {
   # repair stands where it stopped, and the stage goes on in a new session
   # from the database written here, with a fresh router.
   grt::set_resistance_aware 0
-  if {[catch {repair_design -slew_margin 10} message]} {
+  set repaired [expr {![catch {repair_design -slew_margin 10} message]}]
+  if {!$repaired} {
     puts "Second design repair stopped: $message"
   }
+
+  # Useful skew on the global routes, one pass of the tree stage's step
+  # (flow/skew.tcl). There the clock arrivals come from the tree on
+  # placement estimates; here the worst path of route-20 carried 78 ps of
+  # skew (launched at 424.8 ps, captured at 346.8 ps). Hold is not repaired
+  # again before the ECO, so a register moves only where the side that the
+  # move brings closer keeps skew_step and skew_guard of hold slack. The
+  # new delay buffers are legalized and every net routed again in the next
+  # session. The step follows the design repair, since that repair stopped
+  # on EST-0104 (inconsistent parasitics state) after the moves (route-21).
+  set skew_step 25.0
+  set skew_guard 5.0
+  set skew_port_window 30.0
+  set skew_ports [port_registers $block]
+  set skew_moved {}
+  if {$repaired} {
+    set skew_mean [skew_mean_arrival]
+    skew_pass 1 [expr {$skew_step + $skew_guard}]
+  } else {
+    puts "Useful skew on the global routes left out: the design repair stopped"
+  }
+
   write_db $out_dir/repaired2.odb
   set ::env(ROUTE_STEP) global2
   exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr

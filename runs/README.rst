@@ -71,6 +71,8 @@ route-19   03d2f9e (ROB_DEPTH 64)  routing stage on cts-18          -29.7     -2
 cts-19     03d2f9e (ROB_DEPTH 64)  tree, scan-input hold margin     -23.6     -0.19     +2.77    not run   n/a  n/a      29,952
 cts-20     03d2f9e (ROB_DEPTH 64)  tree, third delay buffer         -9.6      -0.14     +2.77    not run   n/a  n/a      29,953
 route-20   03d2f9e (ROB_DEPTH 64)  routing stage on cts-20          -32.4     -1.85     n/a      0         n/a  n/a      30,039
+route-21   03d2f9e (ROB_DEPTH 64)  skew on routes, before repair    -46.6     -1.93     n/a      0         n/a  n/a      n/a
+route-22   03d2f9e (ROB_DEPTH 64)  skew on routes, after repair     -29.4     -1.82     n/a      0         n/a  n/a      30,049
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -215,6 +217,9 @@ The records:
   -9.6 ps after the tree (rst_n to the early state_q bits).
 * ``route-20.rst``: the routing stage on cts-20: -32.4 ps, TNS -1.85 ns
   on global routes (signoff-7's stage: -34.2, -2.62); no GRT-0183.
+* ``route-21.rst``: useful skew on the global routes: before the design
+  repair it stopped that repair on EST-0104 (route-21, -46.6 ps); after it
+  (route-22) -29.4 ps, TNS -1.82 ns (route-20: -32.4, -1.85).
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
