@@ -44,5 +44,14 @@ and more passes at 20:08): one M3 metal spacing between net ``_028580_``
 and a VSS shape at (110.51, 138.26) um. The passes after the 40th took
 one to eight minutes each (signoff-6's whole detailed route: 6,469 s).
 
+The marker sits where a core M5 strap pair (VSS at x 110.40 to 110.52 um,
+VDD at 110.59 to 110.71 um, one pair every 5.4 um) drops to the M1 and M2
+rails: the via stacks leave M3 landing pads of 0.09 um every 0.27 um under
+each strap, 0.10 um apart between the two nets, and the cell under them
+(``_110692_``, AND5x1, at 110.27, 138.24 um) and its neighbours need M3
+through that gap. The pattern is the same under every core strap pair, so
+the cause is local crowding there, not the grid as such; it was not
+reached before the run's end in this session.
+
 The run was still in its detailed route when this record was written; the
 figures of its ECO and sign-off, if the run ends, follow below.
