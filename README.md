@@ -13,7 +13,7 @@ the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 ![routed layout of the release run of 6464825 (signoff-5)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. The last sign-off run is signoff-6 (release run of 45b13ff: SIGNOFF OPEN, 26 checks pass, open slack and electrical: setup -42.4 ps at SS on 177 endpoints, hold -14.3 ps at FF, 6 slew pins at FF only; runs/signoff-6.rst). The release run of a33d019 (signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)) was in its detailed route at the time of this commit; its routing stage ended at -34.2 ps on global routes with no slew pin, and the route held one M3 spacing marker. Since a33d019 the tree stage moves registers to a third leaf delay buffer (cts-20) and the routing stage applies the useful-skew step once more on its global routes (route-22: -29.4 ps); neither is detail-routed yet. The table below still quotes signoff-5 where it has not been brought to signoff-6. Before it, signoff-5
+its bench, coverage and mutant checks. The last sign-off run is signoff-6 (release run of 45b13ff: SIGNOFF OPEN, 26 checks pass, open slack and electrical: setup -42.4 ps at SS on 177 endpoints, hold -14.3 ps at FF, 6 slew pins at FF only; runs/signoff-6.rst). The release run of a33d019 (signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)) was in its detailed route at the time of this commit; its routing stage ended at -34.2 ps on global routes with no slew pin, and the route held one M3 spacing marker. Since a33d019 the tree stage moves registers to a third leaf delay buffer (cts-20) and the routing stage applies the useful-skew step once more on its global routes (route-22: -29.4 ps); neither is detail-routed yet. The table below gives signoff-6's figures for timing and slew, and signoff-5's where signoff-6's reports were not kept. Before it, signoff-5
 (`SIGNOFF OPEN`), the release run of a clean clone of 6464825 (brought to
 ea18311 before its ECO, which changes only the ECO script), the first
 whole run with the tree as built and the routing stage's repair on scaled
@@ -145,7 +145,7 @@ with a 10% derate, so every timing figure is an estimate.
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -42.6 ps at SS on 282 endpoints (TNS -3.95 ns), +92.9 ps at TT, +146.6 ps at FF; hold -12.4 ps at FF in `func` (19 endpoints) and `shift` (65), -5.0 ps at TT in `func`, -5.3 ps at TT and -0.6 ps at SS in `shift` (signoff-5); signoff-4 on the older tree: -32.2 ps, hold -7.4 ps | signoff-5, signoff-4 | open |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -42.4 ps at SS on 177 endpoints (TNS -2.10 ns), met at TT and FF; hold -14.3 ps at FF on 33 endpoints in `func` and 70 in `shift`, -6.5 ps at TT (3 and 5), -0.05 ps at SS in `shift` at `s_axil_rready` (signoff-6); signoff-5: -42.6 ps on 282 endpoints, hold -12.4 ps | signoff-6, signoff-5 | open |
 | Routing | no overflow, no open net | no overflow, no open net, no short, no router marker (after 9 passes); 1,264,830 um of wire on M2 to M7 | signoff-5 | met |
 | Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,352 placed in the final database | signoff-5 | synthesized under the ceiling, placed over it |
 | SLVT share | at most 35% | 11.6% of the standard cells | signoff-5's final database, `make check-vt` | met |
@@ -155,7 +155,7 @@ with a 10% derate, so every timing figure is an estimate.
 | Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102, all 17,630 flops, shift simulated on the routed final database with its 2,081 clock gates | signoff-5's final database, `make check-scan` | met |
 | Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
 | Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port skew 31.9 ps, clock slew 41.0 ps (signoff-5, tree as built); 46.58 ps on the older tree (signoff-4) | signoff-5 | met |
-| Slew and capacitance | Liberty and 320 ps | 153 pins over the slew limit at SS, 94 at TT, 98 at FF, the worst the scan-enable pins of clock-gate copies (445 ps); no capacitance miss | signoff-5 | open |
+| Slew and capacitance | Liberty and 320 ps | no slew miss at SS or TT; 6 pins at FF, the scan-enable pins of two clock-gate copies (327.8 ps); no capacitance miss (signoff-6); signoff-5: 153 pins at SS | signoff-6 | open |
 | Static IR drop | at most 3% per rail | 2.35% on the worse rail (16.4 mV) | signoff-5 | met |
 | Control outputs known after reset | no X | pass | signoff-3's synthesized netlist, `make check-xprop` | met |
 | Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-5 | met |
@@ -179,25 +179,29 @@ in 618 s on seven cores (`CPUS=8-14 THREADS=7`, beside a release run).
 
 Open, in order of work:
 
-- Setup at SS on the routes: -42.6 ps on 282 endpoints after the ECO
-  (signoff-5), -89.3 ps on its extraction before it, where the routing
-  stage's global routes, repaired on layer figures scaled by 1.1, read
-  -55.3 ps. The worst paths start at the fetch unit's `commit_q[6]` with
-  64 ps of clock skew against them: their clock paths part at the root,
-  so the 5% derate acts on 300 to 370 ps of insertion, and the capturing
-  `state_q` registers, behind one leaf delay buffer, come early (that
-  group at -26.3 to +14.0 ps of the mean on the routes). The ECO cannot add cells
-  without a whole detailed route (eco-2, L12).
-- Hold: -12.4 ps at FF at scan inputs whose launching registers leave the
-  ECO's slower twins no setup room, and -5.3 ps at TT in `shift` at
-  `s_axil_rready`, which the tree stage's session in mode `shift` (cts-17)
-  now repairs before routing; not yet routed.
-- Slew: 153 pins at SS (signoff-5). The routing stage now ends with none
-  on its global routes (route-18); not yet routed.
-- The release: signoff-5 ran the whole flow from a clean clone in about 4.5
-  hours (detailed route 1.9 hours at 37.9 GB, ECO 20 minutes, sign-off 46
-  minutes). The flow of 77ed2cb (routing stage and tree stage changed
-  after signoff-5's stages had run) has not had a release run.
+- Setup at SS on the routes: -42.4 ps on 177 endpoints after the ECO
+  (signoff-6), -79.8 ps on its extraction before it. The global routes,
+  repaired on layer figures scaled by 1.1, read about 30 to 45 ps better
+  than the extraction, and the ECO only swaps cells for their twins of
+  another threshold (it cannot add cells without a whole detailed route;
+  eco-2, L12). The worst paths on the global routes are deep logic of the
+  copy unit (up to 33 cells) into `u_copy.row` and the near history's
+  `out_tdata` registers, with up to 78 ps of clock skew against them
+  (route-20). The tree stage's third leaf delay buffer (cts-20) and the
+  useful-skew step on the global routes (route-22) take the routing
+  stage's end from -34.2 to -29.4 ps; not yet detail-routed.
+- Hold: -14.3 ps at FF (signoff-6) at scan inputs straight after
+  registers that launch near-critical setup paths, which the ECO cannot
+  slow. The tree stage now gives those 741 scan inputs a 25 ps margin
+  (cts-19, L15); signoff-7 is the first run routed with it.
+- Slew: 6 pins at FF (signoff-6), the scan-enable pins of two clock-gate
+  copies at 327.8 ps.
+- Routing: signoff-7's detailed route kept one M3 spacing marker under a
+  core M5 strap pair's via stacks from its 30th pass on.
+- The release: signoff-6 ran the whole flow from a clean clone in about 5
+  hours (detailed route 1.8 hours at 37.8 GB, ECO 20 minutes, sign-off 47
+  minutes). signoff-7's first start aborted in its routing stage on the
+  router's state after GRT-0183 (L16, fixed in a33d019).
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
