@@ -50,8 +50,8 @@ rails: the via stacks leave M3 landing pads of 0.09 um every 0.27 um under
 each strap, 0.10 um apart between the two nets, and the cell under them
 (``_110692_``, AND5x1, at 110.27, 138.24 um) and its neighbours need M3
 through that gap. The pattern is the same under every core strap pair, so
-the cause is local crowding there, not the grid as such; it was not
-reached before the run's end in this session.
+the cause is local crowding there, not the grid as such. No fix for it
+was written in this session.
 
 The run was still in its detailed route when this record was written; the
 figures of its ECO and sign-off, if the run ends, follow below.
