@@ -68,7 +68,7 @@ signoff-5  03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3
 signoff-6  03d2f9e (ROB_DEPTH 64)  release run of 45b13ff           -42.4     -2.10     -14.3    0         0    n/a      n/a
 cts-18     03d2f9e (ROB_DEPTH 64)  tree, useful skew (b3)           -23.6     -0.18     +2.77    not run   n/a  n/a      n/a
 route-19   03d2f9e (ROB_DEPTH 64)  routing stage on cts-18          -29.7     -2.58     n/a      0         n/a  n/a      n/a
-signoff-7  03d2f9e (ROB_DEPTH 64)  release of a33d019, in DR        -34.2     -2.62     n/a      0         1    n/a      30,042
+signoff-7  03d2f9e (ROB_DEPTH 64)  release of a33d019, DR stopped   -34.2     -2.62     n/a      0         1    n/a      30,042
 cts-19     03d2f9e (ROB_DEPTH 64)  tree, scan-input hold margin     -23.6     -0.19     +2.77    not run   n/a  n/a      29,952
 cts-20     03d2f9e (ROB_DEPTH 64)  tree, third delay buffer         -9.6      -0.14     +2.77    not run   n/a  n/a      29,953
 route-20   03d2f9e (ROB_DEPTH 64)  routing stage on cts-20          -32.4     -1.85     n/a      0         n/a  n/a      30,039
@@ -216,7 +216,7 @@ The records:
   placement): the first start aborted in its routing stage on the
   router's state after GRT-0183; the second ended that stage at -34.2 ps
   on global routes, and its detailed route held one M3 spacing marker from
-  the 30th pass on.
+  the 30th pass on; stopped in the 53rd pass, without ECO or sign-off.
 * ``cts-19.rst``: a 25 ps hold margin on the 741 scan inputs behind
   registers with under 75 ps of setup slack: 487 buffers, setup unchanged.
 * ``cts-20.rst``: useful skew with a third leaf delay buffer: -23.6 to

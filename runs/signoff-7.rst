@@ -1,5 +1,5 @@
-signoff-7: the release run of a33d019
-=====================================
+signoff-7: the release run of a33d019, stopped in its detailed route
+===================================================================
 
 A clean clone of 6041da1 in ``/var/cache/fhc-work/rel`` and ``make signoff
 THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record``, started at 14:55. Synthesis
@@ -53,5 +53,12 @@ through that gap. The pattern is the same under every core strap pair, so
 the cause is local crowding there, not the grid as such. No fix for it
 was written in this session.
 
-The run was still in its detailed route when this record was written; the
-figures of its ECO and sign-off, if the run ends, follow below.
+The run was stopped at 20:27, in the 53rd pass, which had stood at 80% of
+its workers for more than 20 minutes on the one tile that holds the
+marker. With the passes up to the router's 64 still to go, then the ECO
+(about 20 minutes), the final stage and views (about 15) and the sign-off
+(about 47), it could not end inside the session. It gives no ECO, sign-off
+or own-check figures: signoff-6 stays the last whole run. What it did show:
+the routing stage of a33d019 runs through without GRT-0183 and ends with
+no slew pin (L16), and the detailed route of this placement converges to
+one marker by its 30th pass and then stalls on it.

@@ -13,7 +13,7 @@ the design in [doc/plan.rst](doc/plan.rst), and the reviews of the plan in
 ![routed layout of the release run of 6464825 (signoff-5)](runs/img/route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 03d2f9e and passes
-its bench, coverage and mutant checks. The last sign-off run is signoff-6 (release run of 45b13ff: SIGNOFF OPEN, 26 checks pass, open slack and electrical: setup -42.4 ps at SS on 177 endpoints, hold -14.3 ps at FF, 6 slew pins at FF only; runs/signoff-6.rst). The release run of a33d019 (signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)) was in its detailed route at the time of this commit; its routing stage ended at -34.2 ps on global routes with no slew pin, and the route held one M3 spacing marker. Since a33d019 the tree stage moves registers to a third leaf delay buffer (cts-20) and the routing stage applies the useful-skew step once more on its global routes (route-22: -29.4 ps); neither is detail-routed yet. The table below gives signoff-6's figures for timing and slew, and signoff-5's where signoff-6's reports were not kept. Before it, signoff-5
+its bench, coverage and mutant checks. The last sign-off run is signoff-6 (release run of 45b13ff: SIGNOFF OPEN, 26 checks pass, open slack and electrical: setup -42.4 ps at SS on 177 endpoints, hold -14.3 ps at FF, 6 slew pins at FF only; runs/signoff-6.rst). The release run of a33d019 (signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)) was stopped in its detailed route, which held one M3 spacing marker from its 30th pass on and stalled on it in the 53rd; it has no ECO or sign-off figures. Its routing stage ended at -34.2 ps on global routes with no slew pin. Since a33d019 the tree stage moves registers to a third leaf delay buffer (cts-20) and the routing stage applies the useful-skew step once more on its global routes (route-22: -29.4 ps); neither is detail-routed yet. The table below gives signoff-6's figures for timing and slew, and signoff-5's where signoff-6's reports were not kept. Before it, signoff-5
 (`SIGNOFF OPEN`), the release run of a clean clone of 6464825 (brought to
 ea18311 before its ECO, which changes only the ECO script), the first
 whole run with the tree as built and the routing stage's repair on scaled
@@ -197,7 +197,9 @@ Open, in order of work:
 - Slew: 6 pins at FF (signoff-6), the scan-enable pins of two clock-gate
   copies at 327.8 ps.
 - Routing: signoff-7's detailed route kept one M3 spacing marker under a
-  core M5 strap pair's via stacks from its 30th pass on.
+  core M5 strap pair's via stacks from its 30th pass on, and its 53rd
+  pass stalled on that tile for over 20 minutes; the run was stopped
+  there. Nothing bounds a pass that stalls.
 - The release: signoff-6 ran the whole flow from a clean clone in about 5
   hours (detailed route 1.8 hours at 37.8 GB, ECO 20 minutes, sign-off 47
   minutes). signoff-7's first start aborted in its routing stage on the
