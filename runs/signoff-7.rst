@@ -1,5 +1,5 @@
 signoff-7: the release run of a33d019, stopped in its detailed route
-===================================================================
+====================================================================
 
 A clean clone of 6041da1 in ``/var/cache/fhc-work/rel`` and ``make signoff
 THREADS=8 CPUS=0-7 SIGNOFF_FLAGS=--record``, started at 14:55. Synthesis
