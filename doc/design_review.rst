@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L16.
+later runs added L9 to L17.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -436,5 +436,16 @@ Each is followed to a run that shows the cause and the fix.
        incremental routes without it never stopped: route-11, route-18),
        and the stage writes ``repaired2.odb`` and goes on in a new session
        with a fresh router, whether the repair ended or stopped.
-     - Not yet shown: the release run of a33d019 (signoff-7) is the first
-       to route this way.
+     - signoff-7: its routing stage ran through with no GRT-0183 and no
+       slew pin at the end (-34.2 ps on global routes).
+   * - L17
+     - The detailed route of signoff-7 came down to one M3 spacing marker
+       by its 30th pass (between a signal net and a VSS landing pad of
+       the via stacks under a core M5 strap pair, beside an AND5x1) and
+       then stalled: its 53rd pass stood at 80% for over 20 minutes.
+       Earlier release runs ended with no marker after 9 to 17 passes.
+     - High
+     - None yet. The M3 pads of the two nets under each strap pair lie
+       0.10 um apart every 0.27 um, so cells under a pair reach their pins
+       through narrow gaps; nothing bounds a pass that stalls.
+     - signoff-7. Open.

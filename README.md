@@ -173,7 +173,7 @@ from a clean clone of 6464825 (signoff-5), where routing, static drop and
 the clock checks pass. Every flow stage has a script and a make
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
-routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L14)
+routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L17)
 follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of 6041da1 with an empty HOME
 in 618 s on seven cores (`CPUS=8-14 THREADS=7`, beside a release run).
 
