@@ -443,7 +443,7 @@ Each is followed to a run that shows the cause and the fix.
        by its 30th pass (between a signal net and a VSS landing pad of
        the via stacks under a core M5 strap pair, beside an AND5x1) and
        then stalled: its 53rd pass stood at 80% for over 20 minutes.
-       Earlier release runs ended with no marker after 9 to 17 passes.
+       signoff-3 and signoff-5 ended with no marker after 17 and 9 passes.
      - High
      - None yet. The M3 pads of the two nets under each strap pair lie
        0.10 um apart every 0.27 um, so cells under a pair reach their pins
