@@ -445,7 +445,9 @@ Each is followed to a run that shows the cause and the fix.
        then stalled: its 53rd pass stood at 80% for over 20 minutes.
        signoff-3 and signoff-5 ended with no marker after 17 and 9 passes.
      - High
-     - None yet. The M3 pads of the two nets under each strap pair lie
-       0.10 um apart every 0.27 um, so cells under a pair reach their pins
-       through narrow gaps; nothing bounds a pass that stalls.
-     - signoff-7. Open.
+     - The detailed route stops after 40 passes, so that a route which
+       keeps a marker still reaches the ECO and the sign-off, whose routing
+       check fails on it. The cause is not fixed: the M3 pads of the two
+       nets under each strap pair lie 0.10 um apart every 0.27 um, so cells
+       under a pair reach their pins through narrow gaps.
+     - signoff-7 (reached pass 40 after 2 hours, at one marker). Open.

@@ -227,19 +227,24 @@ if {$step eq "global2"} {
   exit
 }
 
-# detailed route; ROUTE_ITERATIONS caps the router's repair passes, to bound
-# the time of a first pass
+# detailed route; ROUTE_ITERATIONS caps the router's repair passes (40 by
+# default). The routes of signoff-3 and signoff-5 ended with no marker after
+# 17 and 9 passes; signoff-7's came down to one marker by its 30th pass,
+# then held it, and its 53rd pass stalled on that tile for over 20 minutes,
+# so the run never reached its ECO and sign-off (L17). With the cap a route
+# that keeps markers ends after 40 passes and the run goes on; the sign-off's
+# routing check still fails on any marker that is left.
 # The router keeps about 31 MB for every finished worker until its batch (a
 # quarter of the 3,456 workers of a pass) is written back, so fewer threads
 # do not lower its peak of about 44 GB. The route rule caps the address space
 # at ROUTE_MEMORY_GB (46 by default) so that a larger run fails alone with
 # "out of memory".
-set iterations {}
+set end_iteration 40
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
-  set iterations [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  set end_iteration $::env(ROUTE_ITERATIONS)
 }
 detailed_route -output_drc $out_dir/drc.rpt \
-  -drc_report_iter_step 10 -verbose 1 {*}$iterations
+  -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration
 check_antennas -report_file $out_dir/antennas.rpt
 report_design_area
 write_db $out_dir/$design.odb

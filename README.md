@@ -199,7 +199,8 @@ Open, in order of work:
 - Routing: signoff-7's detailed route kept one M3 spacing marker under a
   core M5 strap pair's via stacks from its 30th pass on, and its 53rd
   pass stalled on that tile for over 20 minutes; the run was stopped
-  there. Nothing bounds a pass that stalls.
+  there. The detailed route now stops after 40 passes (L17), so a run
+  with a marker left still reaches its ECO and sign-off.
 - The release: signoff-6 ran the whole flow from a clean clone in about 5
   hours (detailed route 1.8 hours at 37.8 GB, ECO 20 minutes, sign-off 47
   minutes). signoff-7's first start aborted in its routing stage on the
@@ -261,6 +262,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make clock-report` | Clock arrival at the registers after the tree, at SS, TT and FF |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
+| `make route ROUTE_ITERATIONS=N` | The detailed route with at most N repair passes (40 by default; a marker left fails the sign-off's routing check) |
 
 `build/` is a scratch folder; every result is rebuilt by `make` from the
 committed files.
