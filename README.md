@@ -174,8 +174,8 @@ the clock checks pass. Every flow stage has a script and a make
 target. The floorplan check also runs on the final routed database
 (`make check-floorplan-final`, in `make signoff`), and the review of the
 routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L17)
-follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of 6041da1 with an empty HOME
-in 618 s on seven cores (`CPUS=8-14 THREADS=7`, beside a release run).
+follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of 8bc05de with an empty HOME
+in 597 s on seven cores (`CPUS=0-6 THREADS=7`, beside a release run).
 
 Open, in order of work:
 
