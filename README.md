@@ -162,8 +162,9 @@ clock arrivals, the scan chains and a `MANIFEST.txt` with a line on each
 file. The models rest on the SRAMs' typical-only views and are estimates.
 [doc/integration.rst](doc/integration.rst) tells the top level how to
 place, power, clock, reset, test and time the block; its figures come from
-signoff-4 and its views. The package was last built from signoff-5's final
-database, whose views were not read again this time.
+signoff-4 and its views. The package was last built in signoff-6, from its
+final database; those views were not kept, and were not read for the
+notes.
 
 ## Using the repository
 
