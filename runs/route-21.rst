@@ -58,7 +58,11 @@ Design area                          30,039 um2      30,049 um2
 
 The worst path is now ``u_copy.m_lit_amount[1]`` to
 ``u_near_hist.out_tdata[6]`` (-29.44 ps), of the same kind as signoff-7's
-stage ended on. The step is in the flow from this commit; not yet
+stage ended on. Its cells, read from route-22's database, run from x 71.5
+um (the register's first buffer) west to 43.6 um, then east through 60.1,
+123.2 and 206.1 um to the output register's last gates at 218.5 um, near
+y 54 um all the way: the copy unit's literal amount crosses about 180 um
+of the block to the near history's output mux. The step is in the flow from this commit; not yet
 detail-routed. Hold on the moved registers is judged only after the
 extraction, in the ECO and the sign-off.
 
