@@ -70,3 +70,10 @@ The tree stage with the step moved into ``flow/skew.tcl`` and the helpers
 ``driver_of`` and ``pin_name`` into ``flow/ports.tcl`` reproduces cts-20's
 end-of-stage endpoint report to the picosecond (-9.60 ps, TNS -0.140 ns;
 same placement, seven threads, 1,251 s).
+
+A release run of 8bc05de, a clean clone on eight threads (cores 7 to 14),
+started at 20:28 at the end of the session: its tree stage (1,316 s) ended
+at -9.60 ps, TNS -0.140 ns, and its routing stage at -29.44 ps, TNS -1.82
+ns with no slew pin, the figures of cts-20 and route-22 on seven threads
+to the picosecond. Its detailed route had only begun when the session
+ended.
