@@ -239,6 +239,30 @@ if {$step eq "global2"} {
 # do not lower its peak of about 44 GB. The route rule caps the address space
 # at ROUTE_MEMORY_GB (46 by default) so that a larger run fails alone with
 # "out of memory".
+# A clock delay buffer whose registers the useful-skew passes all moved to
+# another buffer drives a net of one pin. The global router leaves such a
+# net without guides, and the detailed router then stops on it (DRT-0222 on
+# clock_delay_314 and clock_delay_264_second_third in the release run of
+# 8bc05de, L18). Those buffers and their nets are taken out first.
+set idle 0
+foreach inst [$block getInsts] {
+  if {![string match clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  puts "Clock delay buffer [$inst getName] drives nothing; taken out"
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr idle
+}
+puts "Clock delay buffers taken out: $idle"
+
 set end_iteration 40
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set end_iteration $::env(ROUTE_ITERATIONS)
