@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L17.
+later runs added L9 to L18.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -451,3 +451,19 @@ Each is followed to a run that shows the cause and the fix.
        nets under each strap pair lie 0.10 um apart every 0.27 um, so cells
        under a pair reach their pins through narrow gaps.
      - signoff-7 (reached pass 40 after 2 hours, at one marker). Open.
+   * - L18
+     - The detailed route of the release run of 8bc05de stopped at once on
+       DRT-0222: the output pins of ``clock_delay_314`` and
+       ``clock_delay_264_second_third`` were visited by no route guide.
+     - High
+     - The useful-skew passes (tree stage and routing stage) move every
+       register of some clock delay buffers to another buffer and leave
+       those buffers driving a net of one pin. The global router does not
+       route such a net; two of them still held guides from before the
+       routing stage's skew pass, which legalization then moved away from
+       the pin, and the detailed router stopped on them. 24 buffers drove
+       nothing in that database. The detailed-route step now takes out
+       every clock delay buffer whose net has no load, with its net, before
+       it routes. The skew passes still leave them behind until then.
+     - signoff-8 (the same release run continued from its global routes
+       with 9e88b01, whose change is in the detailed-route step alone).
