@@ -219,7 +219,7 @@ Review of the routed design
 
 A review of the first routed database (route-5) and its sign-off run
 (signoff-2) found eight cases where the layout, not the plan, fell short (L1 to L8);
-later runs added L9 to L18.
+later runs added L9 to L20.
 Each is followed to a run that shows the cause and the fix.
 
 .. list-table::
@@ -467,3 +467,25 @@ Each is followed to a run that shows the cause and the fix.
        it routes. The skew passes still leave them behind until then.
      - signoff-8 (the same release run continued from its global routes
        with 9e88b01, whose change is in the detailed-route step alone).
+   * - L19
+     - The routing stage of route-23 stopped in its second session on
+       GRT-0183 (heap underflow in the global router's 3D maze search)
+       during the incremental design repair after the last full route.
+     - Medium
+     - Not fixed. L16 catches the error in the second design repair of
+       the first session only; the incremental repair of the second
+       session reroutes without ``-resistance_aware`` already, and still
+       met the error on this database. A catch there would have to leave
+       the repair where it stopped and route every net again.
+     - route-23 (RTL of branch ``select-copies``). Open.
+   * - L20
+     - The sign-off of the release run of 9e88b01 (signoff-8) failed its
+       grid check on 282 supply pins on no net.
+     - High
+     - The useful-skew passes mark the second and third clock delay buffers
+       that they add as dont_touch, and ``global_connect`` passes over
+       instances with that mark, so 141 such buffers kept VDD and VSS on no
+       net. The finish step now joins every supply pin left on no net after
+       ``global_connect``, lifting the mark for the join and setting it
+       again.
+     - signoff-9 (the release run of the commit that adds the join).

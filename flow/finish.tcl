@@ -20,6 +20,27 @@ foreach flavour $flavours {
 }
 filler_placement $fillers
 global_connect
+# global_connect passes over instances marked dont_touch, and the useful-skew
+# passes mark the second and third clock delay buffers that they add: the
+# release run of 9e88b01 left 141 of them with VDD and VSS on no net (282
+# supply pins, the grid check). Their supply pins are joined here by name,
+# with the mark lifted for the join and set again.
+set block [ord::get_db_block]
+set supplies [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  foreach {pin net} $supplies {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $kept
+      incr joined
+    }
+  }
+}
+puts "Supply pins joined past dont_touch (the mark is kept): $joined"
 check_placement -verbose
 report_design_area
 
