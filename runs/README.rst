@@ -74,6 +74,8 @@ cts-20     03d2f9e (ROB_DEPTH 64)  tree, third delay buffer         -9.6      -0
 route-20   03d2f9e (ROB_DEPTH 64)  routing stage on cts-20          -32.4     -1.85     n/a      0         n/a  n/a      30,039
 route-21   03d2f9e (ROB_DEPTH 64)  skew on routes, before repair    -46.6     -1.93     n/a      0         n/a  n/a      n/a
 route-22   03d2f9e (ROB_DEPTH 64)  skew on routes, after repair     -29.4     -1.82     n/a      0         n/a  n/a      30,049
+route-23   5531211 (select copies)  select copies, stopped in GR     -38.3     -4.26     n/a      n/a       n/a  n/a      n/a
+signoff-8  03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -226,6 +228,17 @@ The records:
 * ``route-21.rst``: useful skew on the global routes: before the design
   repair it stopped that repair on EST-0104 (route-21, -46.6 ps); after it
   (route-22) -29.4 ps, TNS -1.82 ns (route-20: -32.4, -1.85).
+* ``route-23.rst``: eight copies of the copy unit's M-stage selects
+  (branch ``select-copies``, proven equivalent): -3.53 ps after the tree
+  (cts-20: -9.60), but -38.3 ps, TNS -4.26 ns after the routing stage's
+  second repair (route-22: -28.7, -1.60), and GRT-0183 in its incremental
+  repair (L19). Not merged.
+* ``signoff-8.rst``: the release run of 8bc05de, continued at 9e88b01
+  after DRT-0222 (L18): no router marker after 13 passes, -18.5 ps and
+  hold -11.35 ps within ``clk`` after the swap ECO (the flow's figures);
+  sign-off failed its grid check on 282 supply pins of dont_touch clock
+  delay buffers (L20), and the rest of its verdict was lost with the
+  machine.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.
