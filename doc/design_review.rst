@@ -488,4 +488,5 @@ Each is followed to a run that shows the cause and the fix.
        net. The finish step now joins every supply pin left on no net after
        ``global_connect``, lifting the mark for the join and setting it
        again.
-     - signoff-9 (the release run of the commit that adds the join).
+     - signoff-9 (release run of fc919b0): 282 supply pins joined in the
+       finish step, grid check 7 of 7.

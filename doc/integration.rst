@@ -12,12 +12,12 @@ time it. The ports and registers are specified in *Interface of the
 far-history copy engine*, and the design in *Far-history copy engine: design
 plan*.
 
-The block is not signed off. The figures below come from the sign-off run
-signoff-4, which judged the routed database of the release run of 7a345e7
-(RTL 03d2f9e, committed floorplan) after the ECO of ec01c8b, and from the
-views that ``make views`` wrote in that run. Each figure names its source,
-and the table under Figures collects them, so that the release run can
-replace them in one place. Where signoff-2, the sign-off of an older
+These notes go with release 1.0 (commit fc919b0), and the block is not
+signed off. The figures below come from signoff-9, the release run of that
+commit from a clean checkout (RTL 03d2f9e, committed floorplan), and from
+the views that ``make views`` wrote in that run. Each figure names its
+source, and the table under Figures collects them, so that a later release
+can replace them in one place. Where signoff-2, the sign-off of an older
 database, differs, the text says so.
 
 The package
@@ -67,7 +67,7 @@ port the north edge, and the register interconnect, clocks, resets and scan
 the south edge. Every pin is one minimum-width shape 0.192 um deep at the
 edge. The vertical edges alternate M4 and M6 pin by pin, and the horizontal
 edges use M5. Pins stand in bit order over their spans. The table counts the
-pins of signoff-4's database (``pins.txt``), which has the committed
+pins of signoff-9's database (``pins.txt``), which has the committed
 floorplan.
 
 ======  ===========================================================  ====  =======  =======================
@@ -91,7 +91,7 @@ database had them at its east end). The neighbours should align their pins
 with the ``pins.txt`` of the package that they integrate against, not with
 this table.
 
-The macro plan is given for the same reason. In signoff-4's database, as in
+The macro plan is given for the same reason. In signoff-9's database, as in
 signoff-2's, the line cache stands in the north-east corner, the near history along the south
 edge, the literal staging at the west edge and the tags in the north-west.
 
@@ -110,7 +110,7 @@ The abstract obstructs every layer over the whole block, except M1 to M4 and
 the implant layers inside the square, so the top level can place the monitor
 there as a fixed instance that overlaps the block's outline, and wire it
 below M5. The top level's placement check must accept that one overlap. The
-GDS of signoff-4's database has no shape on M1 to M4 or on V1 to V4 inside
+GDS of signoff-9's database has no shape on M1 to M4 or on V1 to V4 inside
 the square (``keepout.txt``).
 
 The monitor's supply can be taken from the block's M5 straps that cross the
@@ -124,14 +124,14 @@ feed-through pins. Either must be agreed before the next floorplan.
 Power
 -----
 
-The block's supply pins are its M9 straps. In signoff-4's database they are
+The block's supply pins are its M9 straps. In signoff-9's database they are
 vertical, 2.0 um wide and 7.2 um apart for each net, 39 for VDD and 39 for
 VSS, and run from y 2.151 to 187.929 um. VSS straps are centred at
 x = 3.66 + 7.2 k um and VDD straps at x = 6.66 + 7.2 k um, so each pair is
 1.0 um apart. Below them the block has horizontal M8 straps of the same
 width and pitch, 26 for each net, denser straps over the tag and literal
 macros, straps on M5 to M7 and rails on M1 and M2. The top level connects
-to the M9 straps only. These figures are read from signoff-4's database
+to the M9 straps only. These figures are read from signoff-9's database
 (``straps.txt``); signoff-2's database had 1.6 um straps every 21.6 um. The
 ``straps.txt`` of each package gives the straps of its own database.
 
@@ -151,9 +151,9 @@ VSS   25.76, 90.56, 133.76, 176.96, 220.16, 263.36  26.8, 32.8, 38.8; 76.8, 82.8
                                                     176.8, 182.8, 187.8
 ====  ============================================  ========================================================
 
-With these sources and the testbench's sustained workload (116.8 mW at the
-typical corner, 0.70 V, so about 167 mA a rail), signoff-4 measured a static
-drop of 2.19% (15.3 mV) on VDD at the tag macro ``u_tags_high`` (63.0,
+With these sources and the testbench's sustained workload (117.6 mW at the
+typical corner, 0.70 V, so about 168 mA a rail), signoff-9 measured a static
+drop of 2.20% (15.4 mV) on VDD at the tag macro ``u_tags_high`` (63.0,
 171.9 um), in the top of the block above the last VDD bump row, and 2.37%
 (16.6 mV) on VSS at the tree buffer ``clkbuf_6_6_0_clk`` (47.1, 103.1 um).
 The limit is 3% on each rail, and both pass. signoff-2's database, with its
@@ -183,21 +183,20 @@ of the port budgets.
 Corner  Mean arrival, sign-off      Mean arrival from the pin   Clock-tree path of the
         (``clk``, ``cfg_clk``)      (``clk``, ``cfg_clk``)      model, ``clk`` rising
 ======  ==========================  ==========================  ========================
-SS      328.1 ps, 333.8 ps          304.5 ps, 310.2 ps          236.9 to 374.0 ps
-TT      248.9 ps, 253.3 ps          234.7 ps, 239.0 ps          187.4 to 291.0 ps
-FF      204.8 ps, 207.9 ps          195.3 ps, 198.5 ps          160.0 to 244.4 ps
+SS      337.4 ps, 345.4 ps          313.9 ps, 321.9 ps          255.4 to 363.6 ps
+TT      254.5 ps, 259.5 ps          240.3 ps, 245.2 ps          197.3 to 283.5 ps
+FF      207.7 ps, 210.3 ps          198.2 ps, 200.9 ps          163.6 to 238.4 ps
 ======  ==========================  ==========================  ========================
 
-The sign-off figures (signoff-4) count from the clock's source with the
+The sign-off figures (signoff-9) count from the clock's source with the
 constraints' BUFx4 driving the ``clk`` port. The figures from the pin
 (``clocks_*.txt`` and the models' clock-tree paths) take an ideal edge at the
 pin, which is what the models assume, so they are smaller by that driver's
-delay. The port registers of ``clk`` lie within 46.58 ps (SS), 31.3 ps (TT)
-and 22.0 ps (FF) of the mean, against a limit of 46.875 ps, and the clock
-slew at the registers is at most 42.3 ps at TT (signoff-4). The margin at
-SS is 0.3 ps; the register at that edge (the near history's
-``write_row[0][17]``) is early, behind a branch whose buffers the flow no
-longer changes after the tree (the next database differs there).
+delay. The port registers of ``clk`` lie within 42.9 ps (SS), 32.4 ps (TT)
+and 26.6 ps (FF) of the mean, against a limit of 46.875 ps, and the clock
+slew at the registers is at most 42.5 ps at TT (signoff-9). The register at
+that edge at every corner is the scan unit's ``started_q``, 42.9 ps before
+the mean at SS, so a top-level tree should not make it earlier.
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
@@ -251,7 +250,7 @@ Scan
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` that the flow stitches by location after placement. The
-traced netlist of signoff-4's database (``scan_chains.txt``) gives:
+traced netlist of signoff-9's database (``scan_chains.txt``) gives:
 
 =========  ======  =========
 Chains     Length  Inverting
@@ -324,9 +323,9 @@ its area, ``VDD`` and ``VSS`` as supply pins, no power data, and every arc
 related to the ``clk`` pin. The pin's clock-tree paths give the block's
 insertion delay, the input constraints are single values and the output
 delays are tables over the load from 2.88 to 184 fF. The arcs count from the
-pin, which the clock leaves about 305 ps before it reaches the registers at
-SS, so input hold values reach 253 ps and many setup values are negative
-there (views of signoff-4). A top-level tree that delivers ``clk`` early by the
+pin, which the clock leaves about 314 ps before it reaches the registers at
+SS, so input hold values reach 265 ps and most setup values are negative
+there (views of signoff-9). A top-level tree that delivers ``clk`` early by the
 insertion delay turns them back into the budgets above. The models include
 the block's derates but no clock uncertainty, so the top level adds its own.
 They are built with an ideal edge at each input, so they leave out the slew
@@ -369,21 +368,26 @@ single-port macro and 5.9 mW for each 128x64 two-port macro in the
 workload), and the drop figures rest on them.
 
 The block's sign-off configuration lists the checks that are still open.
-Their figures, from signoff-4, are:
+Their figures, from signoff-9, are:
 
 ==============  ========================================================================
-Check           signoff-4
+Check           signoff-9
 ==============  ========================================================================
-slack           setup -32.2 ps at SS on 92 endpoints in functional mode, met at TT
-                and FF; hold -7.4 ps at FF in both modes and -2.3 ps at TT in shift
-electrical      259 pins over the 320 ps slew limit at SS, 59 at TT, 93 at FF; no
-                capacitance miss
+slack           setup -18.5 ps at SS on 12 endpoints in functional mode, met at TT
+                and FF; hold -11.4 ps at FF (35 endpoints in functional mode, 71 in
+                shift) and -5.2 ps at TT, at scan inputs, and in shift mode at TT
+                -3.0 ps from ``s_axil_rready`` and -0.7 ps from ``s_axil_arvalid``
+electrical      8 pins over the 320 ps slew limit at every corner, the scan-enable
+                pins of eight clock-gate copies on one net; no capacitance miss
 ==============  ========================================================================
 
-Routing, static drop and the clock checks, open in signoff-2, pass in
-signoff-3 and signoff-4. One integration item is open beyond these: the
-monitor's signals have no way out of the keep-out (see Keep-out for the
-monitor).
+Routing, static drop, the grid and the clock checks pass in signoff-9.
+Most hold misses lie inside the block's scan chains and the slew misses on
+its scan-enable net, but the two in shift mode are port paths, so the
+shift budget of ``s_axil_rready`` and ``s_axil_arvalid`` is short by up
+to 3.0 ps at TT in this release. One
+integration item is open beyond these: the monitor's signals have no way
+out of the keep-out (see Keep-out for the monitor).
 
 Figures
 -------
@@ -391,18 +395,18 @@ Figures
 =========================================  ==========================================  ================
 Figure                                     Value                                       Source
 =========================================  ==========================================  ================
-Outline                                    285.12 x 190.08 um                          signoff-4
-Keep-out                                   x and y 104.048 to 124.048 um               views of signoff-4
-M9 straps                                  2.0 um every 7.2 um a net, 39 a net         views of signoff-4
-Power, typical corner, workload            116.8 mW                                    signoff-4
-Static drop                                VDD 2.19%, VSS 2.37%                        signoff-4
-Mean clock arrival, sign-off               SS 328.1, TT 248.9, FF 204.8 ps             signoff-4
-Mean clock arrival from the pin            SS 304.5, TT 234.7, FF 195.3 ps             views of signoff-4
-Port register spread from the mean         SS 46.58, TT 31.3, FF 22.0 ps               signoff-4
-Scan chains                                14 of 1,102 and 2 of 1,101 flops            views of signoff-4
-Setup, hold                                -32.2 ps (SS), -7.4 ps (FF)                 signoff-4
+Outline                                    285.12 x 190.08 um                          signoff-9
+Keep-out                                   x and y 104.048 to 124.048 um               views of signoff-9
+M9 straps                                  2.0 um every 7.2 um a net, 39 a net         views of signoff-9
+Power, typical corner, workload            117.6 mW                                    signoff-9
+Static drop                                VDD 2.20%, VSS 2.37%                        signoff-9
+Mean clock arrival, sign-off               SS 337.4, TT 254.5, FF 207.7 ps             signoff-9
+Mean clock arrival from the pin            SS 313.9, TT 240.3, FF 198.2 ps             views of signoff-9
+Port register spread from the mean         SS 42.9, TT 32.4, FF 26.6 ps                signoff-9
+Scan chains                                14 of 1,102 and 2 of 1,101 flops            views of signoff-9
+Setup, hold                                -18.5 ps (SS), -11.4 ps (FF)                signoff-9
 =========================================  ==========================================  ================
 
-signoff-4 is the sign-off run of the routed database of the release run of
-7a345e7, with the ECO, views and sign-off of ec01c8b. The views of signoff-4
-were written by ``make views`` in that run from its final database.
+signoff-9 is ``make signoff`` on a clean checkout of fc919b0, the commit of
+release 1.0. Its views were written by ``make views`` in that run from its
+final database, and read for these notes.

@@ -20,15 +20,15 @@ fhc,bench_near_reads_in_flight,0
 fhc,bench_near_response_stall_cycles,0
 fhc,bench_near_sequence_stall_cycles,1496
 fhc,bench_near_window_cycles,2000
-fhc,cell_area_um2,16631.4
+fhc,cell_area_um2,16701.9
 fhc,core_area_um2,52161.4
 fhc,die_area_um2,54195.6
 fhc,excepted_endpoints,0
 fhc,exceptions,2
-fhc,hold_slack_ns,-0.014288
+fhc,hold_slack_ns,-0.011353
 fhc,period_ns,0.9375
-fhc,power_mw,116.813
-fhc,setup_slack_ns,-0.042416
+fhc,power_mw,117.636
+fhc,setup_slack_ns,-0.018523
 fhc,synth_cells,92265
 fhc,timed_endpoints,79526
-fhc,wire_length_um,1.26577e+06
+fhc,wire_length_um,1.2672e+06

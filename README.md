@@ -11,29 +11,27 @@ the design in [doc/plan.rst](doc/plan.rst), the reviews of the plan and of
 the routed design in [doc/design_review.rst](doc/design_review.rst), and
 what the top level needs in [doc/integration.rst](doc/integration.rst).
 
-![routed layout of the release run of 6464825 (signoff-5)](runs/img/route.png)
+![routed layout of release 1.0 (signoff-9, commit fc919b0)](runs/img/route.png)
 
-**Status: not signed off.** The last whole run is signoff-6, the release
-run of a clean clone of 45b13ff ([runs/signoff-6.rst](runs/signoff-6.rst)):
-the machine's `signoff` command gives `SIGNOFF OPEN` for `fhc`, with 26
-checks passing and two open, `slack` (setup -42.4 ps at SS on 177
-endpoints, hold -14.3 ps at FF) and `electrical` (6 slew pins at FF). The
-project's own checks passed on its final database. The RTL is frozen at
-03d2f9e and passes its bench, coverage and mutant checks. The release run
-of a33d019 (signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)) was
-stopped in its detailed route, which held one M3 spacing marker from its
-30th pass on and stalled on it in the 53rd; it has no ECO or sign-off
-figures. Its routing stage ended at -34.2 ps on global routes with no slew
-pin. The flow has changed since a33d019 (cts-20, route-22, the 40-pass
-cap of the detailed route) and has not had a whole run. No release is
-named yet. Every timing and power figure rests on the SRAMs' typical-only
-views and is an estimate.
+**Release 1.0 is commit fc919b0. The block is not signed off.** Its release
+run, signoff-9, is `make signoff` on a clean clone of that commit
+([runs/signoff-9.rst](runs/signoff-9.rst), about 5.0 hours on eight
+threads). The machine's `signoff` command gives `SIGNOFF OPEN` for `fhc`:
+26 checks pass and two stay open, `slack` (setup -18.5 ps at SS on 12
+endpoints, hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`,
+-5.2 ps at TT) and `electrical` (8 scan-enable pins of clock-gate copies at
+up to 372 ps against the 320 ps slew limit). The project's own checks
+(`check-scan`, `check-xprop`, `check-vt`, `check-floorplan-final`) pass on
+its final database, and the hand-off package was built and read in that
+run. The RTL is frozen at 03d2f9e and passes its bench, coverage and mutant
+checks, on the RTL and on the released netlist. Every timing and power
+figure rests on the SRAMs' typical-only views and is an estimate.
 
 How closure got here: the routed design was first judged whole in
 signoff-2 (setup -471 ps, hold -70 ps, port skew 104 ps against 46.9 ps,
 1,213 slew pins, 3.60% static drop). Each cause found since then was
 judged at the tree or on global routes before a detailed route; each is a
-finding of the routed design's review, L1 to L17 in
+finding of the routed design's review, L1 to L20 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that show
 it, and [runs/README.rst](runs/README.rst) tables every run.
 
@@ -44,46 +42,44 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 | signoff-5 | 6464825, ECO of ea18311 | -42.6 ps, 282 endpoints | -12.4 ps | 153 / 94 / 98 | slack, electrical |
 | signoff-6 | 45b13ff | -42.4 ps, 177 endpoints | -14.3 ps | 0 / 0 / 6 | slack, electrical |
 | signoff-7 | a33d019 | stopped in the detailed route | | | |
+| signoff-8 | 8bc05de, continued at 9e88b01 | -18.5 ps (flow's figure) | -11.35 ps within `clk` (flow's figure) | 8 (flow's figure) | grid failed; the rest of the verdict was lost with the machine |
+| **signoff-9 (release 1.0)** | **fc919b0** | **-18.5 ps, 12 endpoints** | **-11.4 ps** | **8 / 8 / 8** | **slack, electrical** |
 
 ## Targets and results
 
-The figures come from these runs, each with its record in [runs/](runs/).
-*ci-7* is `signoff run --only lock,design,bench,coverage,mutants` on the
-frozen RTL of 03d2f9e with the bench of c616ebb, the commit that declared
-the freeze. *place-10* is the placement of that RTL on the committed
-floorplan. *signoff-5* and *signoff-6* are the release runs of clean
-clones of 6464825 (ECO of ea18311) and 45b13ff; where signoff-6's reports
-were not kept, the row gives signoff-5's figure. *signoff-3* and
-*signoff-4* are the release run of 7a345e7 and the sign-off of its routed
-database with the ECO of ec01c8b. *far-spread-1* is the bench's
-spread-latency test. Everything rests on the SRAMs' typical-only Liberty
-views with a 10% derate, so every timing figure is an estimate.
+The figures come from signoff-9, the release run of fc919b0 (release 1.0),
+unless the row names another run, each with its record in [runs/](runs/).
+*place-10* is the placement of the frozen RTL on the committed floorplan,
+and *far-spread-1* the bench's spread-latency test. Everything rests on the
+SRAMs' typical-only Liberty views with a 10% derate, so every timing and
+power figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Near throughput | at least 32 B/cycle | 32.00 | ci-7, `test=workload` | met |
-| Far throughput, 300-cycle reads | at least 8 B/cycle | 9.15 (3.50 with reads due 200 to 400 cycles after their request, `test=far_spread`) | ci-7, `test=workload`; far-spread-1 | met at 300 cycles |
-| Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9 at offsets 5 to 10 from row byte 0 or 1; 7 at offsets 1 to 4 and 32 and up | ci-7, `test=workload` | met, no margin |
-| Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9 | ci-7, `test=workload` | met, no margin |
-| Bench runs | all pass | 12 of 12 | ci-7 | met |
-| Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | ci-7 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control | ci-7 | met |
-| Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns (place-9: -3.94 ps) | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -42.4 ps at SS on 177 endpoints (TNS -2.10 ns), met at TT and FF; hold -14.3 ps at FF on 33 endpoints in `func` and 70 in `shift`, -6.5 ps at TT (3 and 5), -0.05 ps at SS in `shift` at `s_axil_rready` (signoff-6); signoff-5: -42.6 ps on 282 endpoints, hold -12.4 ps | signoff-6, signoff-5 | open |
-| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker; 1,265,770 um of wire (signoff-6); signoff-5: no marker after 9 passes. signoff-7's route held one marker (L17) | signoff-6 | met in signoff-6 |
-| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 111,352 placed in the final database | signoff-5 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 11.8% of the standard cells | signoff-6's final database, `make check-vt` | met |
-| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 51.8% | place-10 | met, frozen |
-| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, obstructions on M1 to M4 | place-10 | met at placement |
-| Pin edges, macro orientation | as specified | all pass | CI, `flow/check_floorplan.tcl` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102 flops, all 17,630, shift simulated through every chain on the routed final database | signoff-6's final database, `make check-scan` | met |
-| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-3 | met |
-| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | pass in signoff-6 (13 of 13 items; its figures were not kept); port skew 31.9 ps, clock slew 41.0 ps in signoff-5 | signoff-6, signoff-5 | met |
-| Slew and capacitance | Liberty and 320 ps | no slew miss at SS or TT; 6 pins at FF, the scan-enable pins of two clock-gate copies (327.8 ps); no capacitance miss (signoff-6); signoff-5: 153 pins at SS | signoff-6 | open |
-| Static IR drop | at most 3% per rail | pass in signoff-6 (its figure was not kept); 2.35% on the worse rail (16.4 mV) in signoff-5 | signoff-6, signoff-5 | met |
-| Control outputs known after reset | no X | pass | signoff-3's synthesized netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-6 | met |
-| DRC | no class beyond a stock block's | pass on the routed GDS | signoff-6 | met |
+| Near throughput | at least 32 B/cycle | 32.00, on the RTL and on the released netlist | signoff-9, `test=workload` (bench and gatesim) | met |
+| Far throughput, 300-cycle reads | at least 8 B/cycle | 9.15 on the RTL, 9.13 to 9.16 on the released netlist (four seeds); 3.50 with reads due 200 to 400 cycles after their request (`test=far_spread`) | signoff-9; far-spread-1 | met at 300 cycles |
+| Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9, first at offset 5 from row byte 0, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
+| Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
+| Bench runs | all pass | 12 of 12 on the RTL, and on the synthesized and final netlists (gatesim 24 of 24) | signoff-9 | met |
+| Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | signoff-9 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 96 (`fill_valid` without the done-queue limit) survives | signoff-9 | met, one survivor |
+| Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns | place-10 | met |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -18.5 ps at SS in `func` on 12 endpoints (TNS -0.068 ns), met at TT (+104.7 ps) and FF; hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps at TT, met at SS | signoff-9 | open |
+| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker after 14 passes; 1,267,198 um of wire | signoff-9 | met |
+| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 112,080 standard cells in the final database | signoff-9 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 10.0% of the standard cells | signoff-9, `make check-vt` | met |
+| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 52.0% before placement, 57.6% in the final database | signoff-9 | met, frozen |
+| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, no instance and no shape on M1 to M4 or V1 to V4 inside it | signoff-9, `make check-floorplan-final` and `keepout.txt` | met |
+| Pin edges, macro orientation | as specified | all pass on the final database | signoff-9, `make check-floorplan-final` | met |
+| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102 flops, all 17,630, shift simulated bit-exactly through every chain on the final database | signoff-9, `make check-scan` | met |
+| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-9 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 42.9 ps (SS), 32.4 ps (TT) and 26.6 ps (FF) of the mean; clock slew 42.5 ps at TT | signoff-9 | met |
+| Slew and capacitance | Liberty and 320 ps | 8 pins over at every corner and mode, the scan-enable pins of eight of the clock-gate copies `_145966__copy_11` to `_19` (up to 372 ps at FF); no capacitance miss | signoff-9 | open |
+| Static IR drop | at most 3% per rail | VDD 2.20% (15.4 mV), VSS 2.37% (16.6 mV) | signoff-9 | met |
+| Power, typical corner, workload | (reported) | 117.6 mW, 89.3 mW of it in the SRAMs | signoff-9 | estimate |
+| Control outputs known after reset | no X | pass | signoff-9's synthesized netlist, `make check-xprop` | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-9 | met |
+| DRC, LVS | no class beyond a stock block's | pass on the routed GDS | signoff-9 | met |
 
 ## What is closed and what is open
 
@@ -92,47 +88,44 @@ line-state protocol and the scan pipeline (`make model`), the complete RTL,
 frozen at 03d2f9e with the outline derived from it, the bench with its
 reference model and directed tests for every review finding, coverage and
 mutants above their bars, constraints for both modes, and the flow through
-detailed routing, GDS and the hand-off package, with whole release runs
-from clean clones of 6464825 (signoff-5) and 45b13ff (signoff-6), where
-routing, static drop and the clock checks pass. Every flow stage has a script and a make
-target. The floorplan check also runs on the final routed database
-(`make check-floorplan-final`, in `make signoff`), and the review of the
-routed design ([doc/design_review.rst](doc/design_review.rst), L1 to L17)
-follows each of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of 8bc05de with an empty HOME
-in 597 s on seven cores (`CPUS=0-6 THREADS=7`, beside a release run).
+detailed routing, GDS and the hand-off package. The release run of fc919b0
+(signoff-9) passes 26 sign-off checks, among them routing, grid, static
+drop, clocks, DRC and LVS, and every own check. Every flow stage has a
+script and a make target, and the review of the routed design
+([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
+of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
+fc919b0 with an empty HOME in 715 s on seven cores (`CPUS=8-14
+THREADS=7`, beside the release run).
 
-Open, in order of work:
+Open, in order of work. `slack` and `electrical` have each been missed by
+more than three release runs with different fixes (signoff-4 to signoff-9),
+so they stay in `signoff/pending` with their best figures, those of
+signoff-9:
 
-- Setup at SS on the routes: -42.4 ps on 177 endpoints after the ECO
-  (signoff-6), -79.8 ps on its extraction before it. The global routes,
-  repaired on layer figures scaled by 1.1, read about 30 to 45 ps better
-  than the extraction, and the ECO only swaps cells for their twins of
-  another threshold (it cannot add cells without a whole detailed route;
-  eco-2, L12). The worst paths on the global routes are deep logic of the
-  copy unit (up to 33 cells) into `u_copy.row` and the near history's
-  `out_tdata` registers, with up to 78 ps of clock skew against them
-  (route-20). The tree stage's third leaf delay buffer (cts-20) and the
-  useful-skew step on the global routes (route-22) take the routing
-  stage's end from -34.2 to -29.4 ps; not yet detail-routed.
-- Hold: -14.3 ps at FF (signoff-6) at scan inputs straight after
-  registers that launch near-critical setup paths, which the ECO cannot
-  slow. The tree stage now gives those 741 scan inputs a 25 ps margin
-  (cts-19, L15); signoff-7 is the first run routed with it.
-- Slew: 6 pins at FF (signoff-6), the scan-enable pins of two clock-gate
-  copies at 327.8 ps.
-- Routing: signoff-7's detailed route kept one M3 spacing marker under a
-  core M5 strap pair's via stacks from its 30th pass on, and its 53rd
-  pass stalled on that tile for over 20 minutes; the run was stopped
-  there. The detailed route now stops after 40 passes (L17), so a run
-  with a marker left still reaches its ECO and sign-off.
-- The release: signoff-6 ran the whole flow from a clean clone in about 5
-  hours (detailed route 1.8 hours at 37.8 GB, ECO 20 minutes, sign-off 47
-  minutes). signoff-7's first start aborted in its routing stage on the
-  router's state after GRT-0183 (L16, fixed in a33d019).
+- Setup at SS: -18.5 ps on 12 endpoints after the ECO, -80.0 ps on the
+  extraction before it, where the routing stage ended at -29.4 ps on its
+  global routes (1.1 scale). The worst path runs through 34 SLVT cells of
+  the fetch unit's line choice with no clock skew, and one NAND2x1 on it
+  drives 12.6 fF at a 151 ps slew. The ECO only swaps cells for their
+  twins of another threshold, since any cell it adds or resizes costs a
+  whole detailed route: the router of this OpenROAD routed 431 of 441 nets
+  again after one buffer was added to a routed example, in a new session
+  and in the session that had routed it (L12).
+- Hold: -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps
+  at TT. The failing paths in the reports end at scan inputs, except two
+  in `shift` at TT from `s_axil_rready` and `s_axil_arvalid` (-3.0 and
+  -0.7 ps). The worst is a scan connection with no cell between the
+  registers, from an ungated register to one behind a clock gate that is
+  clocked 51 ps later at FF.
+- Slew: 8 scan-enable pins of clock-gate copies on one BUFx24 net of about
+  80 um, up to 372 ps against 320 ps. The design repair reads that net
+  under the limit on its own estimate, before and after the route.
+- Mutant 96 (`fill_valid` with the done-queue limit stuck open) survives
+  the bench: no run yet fills the fetch unit's four-entry done queue.
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
-- Placed cells exceed 100,000: the final database holds 111,352
+- Placed cells exceed 100,000: the final database holds 112,080
   standard cells with the tree, repair and hold cells; the synthesized
   count (92,265) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
@@ -151,20 +144,30 @@ Open, in order of work:
 - The top level cannot reach the thermal and process monitor inside the
   keep-out except over the block's own M5 to M7 signal layers, which have
   no reserved corridor ([doc/integration.rst](doc/integration.rst)).
+- Flow weaknesses: the shift-mode constraints leave the flops behind clock
+  gates untimed (the ASAP7 gate's arc is disabled with `scan_en` at 1);
+  the global-route parasitics read setup about 50 ps better than the
+  extraction; the detailed route's M3 marker under core strap pairs (L17)
+  did not recur in signoff-8 or signoff-9 but its cause is not fixed; the
+  routing stage's incremental repair can stop on GRT-0183 (L19); and the
+  useful-skew passes leave idle and dont_touch delay buffers that later
+  steps mend (L18, L20).
 
 ## Hand-off package
 
 `make views` writes the package into `build/fhc/views` from the final
-database: the routed database and GDS, the abstract LEF, Liberty models at
-SS, TT and FF, the netlist and SPEF, the SDC of `func` and `shift` as the
-timer read them, the macro plan, pin, strap, bump and keep-out tables, the
-clock arrivals, the scan chains and a `MANIFEST.txt` with a line on each
-file. The models rest on the SRAMs' typical-only views and are estimates.
-[doc/integration.rst](doc/integration.rst) tells the top level how to
-place, power, clock, reset, test and time the block; its figures come from
-signoff-4 and its views. The package was last built in signoff-6, from its
-final database; those views were not kept, and were not read for the
-notes.
+database, and `make signoff` builds it on the way: the routed database and
+GDS, the abstract LEF, Liberty models at SS, TT and FF, the netlist and
+SPEF, the SDC of `func` and `shift` as the timer read them, the macro plan,
+pin, strap, bump and keep-out tables, the clock arrivals, the scan chains
+and a `MANIFEST.txt` with a line on each file, the commit and the
+database. The models rest on the SRAMs' typical-only views and are
+estimates. [doc/integration.rst](doc/integration.rst) tells the top level
+how to place, power, clock, reset, test and time the block, with the
+figures of signoff-9 and of the package that it built, which was read for
+the notes ([runs/signoff-9.rst](runs/signoff-9.rst), "Views read"). No
+view is committed: `make views` on a clean clone of fc919b0 rebuilds the
+release's package in about five hours.
 
 ## Using the repository
 
