@@ -24,7 +24,8 @@ up to 372 ps against the 320 ps slew limit). The project's own checks
 (`check-scan`, `check-xprop`, `check-vt`, `check-floorplan-final`) pass on
 its final database, and the hand-off package was built and read in that
 run. The RTL is frozen at 03d2f9e and passes its bench, coverage and mutant
-checks, on the RTL and on the released netlist. Every timing and power
+checks (one control mutant survives), and the bench passes on the released
+netlist too. Every timing and power
 figure rests on the SRAMs' typical-only views and is an estimate.
 
 How closure got here: the routed design was first judged whole in
