@@ -194,9 +194,9 @@ constraints' BUFx4 driving the ``clk`` port. The figures from the pin
 pin, which is what the models assume, so they are smaller by that driver's
 delay. The port registers of ``clk`` lie within 42.9 ps (SS), 32.4 ps (TT)
 and 26.6 ps (FF) of the mean, against a limit of 46.875 ps, and the clock
-slew at the registers is at most 42.5 ps at TT (signoff-9). The register at
-that edge at every corner is the scan unit's ``started_q``, 42.9 ps before
-the mean at SS, so a top-level tree should not make it earlier.
+slew at the registers is at most 42.5 ps at TT (signoff-9). The port
+register at that edge at every corner is the scan unit's ``started_q``,
+42.9 ps before the mean at SS, which leaves 4.0 ps of the limit.
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
