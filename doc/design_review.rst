@@ -378,7 +378,11 @@ Each is followed to a run that shows the cause and the fix.
        repairs on layer figures scaled by 1.1 (route-14). signoff-5, the
        first database routed that way: -89.3 ps on the extraction before
        the ECO against -55.3 ps on the scaled global routes, -42.6 ps
-       after it. Open.
+       after it. A probe on the flow's own ``gcd`` example for ASAP7 (441
+       routed nets): after one buffer was added to its routed database, the
+       next detailed route changed 431 nets, in a new session and in the
+       session that had routed it. signoff-9: -80.0 ps on the extraction,
+       -18.5 ps after the swaps. Open.
    * - L13
      - 256 pins over the slew limit at SS after routing (signoff-3), where
        the routing stage's repair had left 61 on the global routes, mostly
