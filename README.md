@@ -63,7 +63,7 @@ power figure is an estimate.
 | Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
 | Bench runs | all pass | 12 of 12 on the RTL, and on the synthesized and final netlists (gatesim 24 of 24) | signoff-9 | met |
 | Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | signoff-9 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 96 (`fill_valid` without the done-queue limit) survives | signoff-9 | met, one survivor |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 96 (`fill_valid` without the done-queue limit) survives and is equivalent in every reachable state (a proof outside the repository) | signoff-9 | met, one survivor |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns | place-10 | met |
 | Setup and hold in both modes, SS and FF, routed | no violation | setup -18.5 ps at SS in `func` on 12 endpoints (TNS -0.068 ns), met at TT (+104.7 ps) and FF; hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps at TT, met at SS | signoff-9 | open |
 | Routing | no overflow, no open net | no overflow, no open net, no short, no router marker after 14 passes; 1,267,198 um of wire | signoff-9 | met |
@@ -122,7 +122,14 @@ signoff-9:
   80 um, up to 372 ps against 320 ps. The design repair reads that net
   under the limit on its own estimate, before and after the route.
 - Mutant 96 (`fill_valid` with the done-queue limit stuck open) survives
-  the bench: no run yet fills the fetch unit's four-entry done queue.
+  the bench, and no test can catch it: a k-induction proof (SymbiYosys,
+  depth 4, with BMC to 20) of the real `fhc_line_cache` with free
+  `fill_valid`, `read` and fill data shows that the fetch unit's done
+  queue never holds more than one entry, since the line cache takes the
+  next fill only in the cycle of the last one's `fill_done`. The proof ran
+  on a scratch copy of the line cache with added invariants and is not in
+  the repository, and its negation (`done_count_q == 0`) fails at step 3.
+  The other three entries of the four-entry queue are never used.
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
