@@ -28,7 +28,7 @@ SDC := constraints/fhc.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all kit synth floorplan scan pdn place cts route eco finish views \
-	signoff ci ci-flow check-floorplan check-floorplan-final clock-report bench-far-spread early image image-route clean-flow
+	signoff ci ci-flow eco-cells check-floorplan check-floorplan-final clock-report bench-far-spread early image image-route clean-flow
 
 all: place
 
@@ -115,6 +115,18 @@ $(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(D
 	ECO_STEP=apply $(RUN) $(@D)/time_apply.txt $(OPENROAD) flow/eco.tcl > $(@D)/apply.log 2>&1 \
 	  || { tail -40 $(@D)/apply.log; exit 1; }
 	cat $(@D)/time.txt $(@D)/time_apply.txt
+
+# Trial, outside make signoff: repair with new cells on the extracted routed
+# database, then a whole global and detailed route of the result (eco-5)
+eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
+$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
+	mkdir -p $(@D)
+	ECO_STEP=repair $(RUN) $(@D)/time_repair.txt $(OPENROAD) flow/eco_cells.tcl > $(@D)/repair.log 2>&1 \
+	  || { tail -40 $(@D)/repair.log; exit 1; }
+$(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
+	ECO_STEP=reroute $(RUN) $(@D)/time_reroute.txt prlimit --as=$$(($(ROUTE_MEMORY_GB) << 30)) $(OPENROAD) flow/eco_cells.tcl > $(@D)/reroute.log 2>&1 \
+	  || { tail -40 $(@D)/reroute.log; exit 1; }
+	cat $(@D)/time_repair.txt $(@D)/time_reroute.txt
 
 # final database, netlist and parasitics, then the GDS
 LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

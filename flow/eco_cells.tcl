@@ -1,0 +1,176 @@
+# Trial ECO with new cells: repair on the extracted routed database, then
+# route the result again. The detailed router routes every net again after
+# any cell change, so the second step is a whole global and detailed route.
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set out_dir $build_dir/eco_cells
+file mkdir $out_dir
+set step $::env(ECO_STEP)
+
+if {$step eq "reroute"} {
+  read_db $out_dir/repaired.odb
+  set block [ord::get_db_block]
+  set end_iteration 40
+  if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set end_iteration $::env(ROUTE_ITERATIONS)
+  }
+  detailed_route -output_drc $out_dir/drc.rpt \
+    -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration
+  report_design_area
+  write_db $out_dir/$design.odb
+  exit
+}
+
+read_db $build_dir/route/$design.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints flow
+set_parasitics
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use $place_dont_use]
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/before.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/before.spef
+}
+proc figures {label} {
+  puts [format "%s: setup %.2f ps, TNS %.3f ns, hold %.2f ps, %d slew and %d capacitance misses" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+figures "Extraction of the detailed route"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/before_paths.rpt
+
+# cells as they stand, so that only new and changed cells move in
+# legalization
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# changed nets take placement estimates (the global routes in the database
+# are partial after the detailed route: RSZ-0074 on a global-route
+# estimate); every other net keeps the extraction
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/before.spef
+}
+figures "Extraction read again over the placement estimates"
+repair_design -slew_margin 10
+figures "After design repair"
+# The setup repair takes out buffers that the design repair put in (30
+# slew pins after it in the first trial), so it keeps them here; it works
+# to a margin, since the detailed route that follows moves every net
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
+figures "After setup repair"
+repair_design -slew_margin 10
+figures "After the second design repair"
+# The design repair judges slew on its own estimate of each net and leaves
+# the pins that miss on the extraction: the scan-enable pins of clock-gate
+# copies at 372 ps (a BUFx24 on 19 gates over 80 um). Each net with such a
+# pin gets a buffer for the loads farther from its driver than the median,
+# at their centre.
+report_check_types -max_slew -violators > $out_dir/slew_before_split.rpt
+set nets {}
+set file [open $out_dir/slew_before_split.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+close $file
+set split 0
+foreach net_name [lsort -unique $nets] {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set cx [expr {$sx / [llength $far] / double($units)}]
+  set cy [expr {$sy / [llength $far] / double($units)}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -net [get_nets $net_name] \
+    -load_pins $pins -location [list $cx $cy] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+  puts [format "Slew split: %s, %d of %d loads to a buffer at (%.1f, %.1f) um" $net_name [llength $far] [llength $loads] $cx $cy]
+  incr split
+}
+figures "After the slew splits"
+set_false_path -hold -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk]
+repair_timing -hold -hold_margin 5
+unset_path_exceptions -hold -to [get_clocks cfg_clk]
+unset_path_exceptions -hold -from [get_clocks cfg_clk]
+figures "After hold repair"
+
+set locked 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    incr changed
+  }
+}
+puts "Cells kept in place: $locked; new or changed: $changed"
+detailed_placement -max_displacement {1500 300}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+figures "After legalization"
+# every net routed again globally, with the routing stage's settings, so
+# that the detailed route has guides for the new and changed nets
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "Detailed routes taken off: $destroyed nets"
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 \
+  -critical_nets_percentage 10 -resistance_aware -verbose
+report_design_area
+write_db $out_dir/repaired.odb
