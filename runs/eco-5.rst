@@ -28,8 +28,8 @@ Step (third attempt)                   WNS (ps)  TNS (ns)    Hold    Slew pins
 =====================================  ========  ==========  ======  ==========
 Extraction of signoff-9's route        -79.98    -8.780              8
 After the design repair (10 buffers)   -79.98    -8.574              8
-After the setup repair                 -8.67     -0.021      -11.35  8
-After the slew split (1 net)           -8.67     -0.021              0
+After the setup repair                 -8.67     -0.021              8
+After the slew split (1 net)           -8.67     -0.021      -11.35  0
 After the hold repair (283 buffers)    -8.67     -0.021      +5.0    0
 =====================================  ========  ==========  ======  ==========
 
