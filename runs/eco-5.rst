@@ -41,4 +41,8 @@ locked, the detailed routes were taken off every signal net (114,953),
 and the whole block was routed globally with the routing stage's settings
 (9 minutes). The repair step took 1,274 s at 6.0 GB.
 
-The detailed route of that database started at 06:25 on 14 threads.
+The detailed route of that database started at 06:25 on 14 threads
+(cores 1 to 14). Its first pass ended with 64,804 markers (signoff-9's
+route: 64,218) but took 43 minutes, where signoff-9's first pass took 25
+minutes on eight threads, so it was stopped in the second pass and
+started again on eight threads (cores 0 to 7) at 07:21.
