@@ -77,6 +77,7 @@ route-22   03d2f9e (ROB_DEPTH 64)  skew on routes, after repair     -29.4     -1
 route-23   5531211 (select copies)  select copies, stopped in GR     -38.3     -4.26     n/a      n/a       n/a  n/a      n/a
 signoff-8  03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
 signoff-9  03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
+eco-5      03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
 =========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -244,6 +245,9 @@ The records:
   OPEN, 26 pass, grid fixed (L20); setup -18.5 ps on 12 endpoints, hold
   -11.4 ps at FF, 8 slew pins; own checks pass (summary in
   ``signoff-9.txt``, worst paths in ``signoff-9-paths.txt``).
+* ``eco-5.rst``: repair with new cells on signoff-9's extraction: -8.67
+  ps, no slew pin, hold +5 ps within ``clk`` on mixed parasitics; the
+  whole reroute that it needs was stopped unfinished.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.

@@ -45,4 +45,17 @@ The detailed route of that database started at 06:25 on 14 threads
 (cores 1 to 14). Its first pass ended with 64,804 markers (signoff-9's
 route: 64,218) but took 43 minutes, where signoff-9's first pass took 25
 minutes on eight threads, so it was stopped in the second pass and
-started again on eight threads (cores 0 to 7) at 07:21.
+started again on eight threads (cores 0 to 7), where 80% of the first
+pass took 28 minutes. Those runs could not end inside the session, and a route capped at one pass
+(``ROUTE_ITERATIONS=1``), meant to give an extraction of the first pass's
+wires, went on into a second pass, since the cap counts passes after the
+first. It was stopped there at 08:36.
+
+So this trial has no extracted figure after the reroute, and it decides
+nothing yet. What it shows: on the extraction, repair with new cells
+reaches -8.67 ps with no slew pin and +5 ps of hold within ``clk`` for
+330 new and 354 resized cells, where the swap ECO ends at -18.5 ps with
+eight slew pins and -11.4 ps of hold; and the rerouted block starts its
+detailed route with as many markers as the release's route. The next step
+is the whole reroute on eight threads (signoff-9's took 1.9 hours) and the swap ECO
+on its extraction, to see how much of the repair survives the new wires.
