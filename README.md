@@ -111,7 +111,11 @@ signoff-9:
   twins of another threshold, since any cell it adds or resizes costs a
   whole detailed route: the router of this OpenROAD routed 431 of 441 nets
   again after one buffer was added to a routed example, in a new session
-  and in the session that had routed it (L12).
+  and in the session that had routed it (L12). A trial that repairs with
+  new cells on the extraction and then routes the whole block again
+  (`make eco-cells`, eco-5) reaches -8.67 ps with no slew pin and +5 ps
+  of hold before the reroute; the reroute did not finish in its session,
+  so it gives no routed figure yet.
 - Hold: -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps
   at TT. The failing paths in the reports end at scan inputs, except two
   in `shift` at TT from `s_axil_rready` and `s_axil_arvalid` (-3.0 and
