@@ -32,10 +32,10 @@ set_clock_uncertainty -hold 8 $clocks
 if {$mode eq "func"} {
   # Functional mode holds scan_en low, so the flops take D
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift mode holds scan_en high, so the flops take SI and every clock gate passes the clock
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Shift mode leaves scan_en free, so that its paths to the scan-enable pins of
+# the flops and clock gates are timed against the shift clock at the change
+# between shift and capture, together with the shift paths through SI.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -129,6 +129,9 @@ module fhc_control
   logic [1:0]  head_way1;
   logic [4:0]  head_set0;
 
+  logic [31:6] commit_line;
+  logic        commit_stale_set;
+
   fhc_scan u_scan (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -144,6 +147,8 @@ module fhc_control
     .load_position   (load_position),
     .flushing        (flushing),
     .copy_idle       (copy_idle),
+    .commit_line     (commit_line),
+    .commit_stale_set(commit_stale_set),
     .lookup_read     (lookup_read),
     .lookup_set      (lookup_set),
     .compare_valid   (compare_valid),
@@ -208,6 +213,8 @@ module fhc_control
     .base              (base),
     .window_log2       (window_log2),
     .wr_commit_pos     (wr_commit_pos),
+    .commit_line       (commit_line),
+    .commit_stale_set  (commit_stale_set),
     .m_axi_arvalid     (m_axi_arvalid),
     .m_axi_arready     (m_axi_arready),
     .m_axi_araddr      (m_axi_araddr),

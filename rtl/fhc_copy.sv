@@ -53,6 +53,7 @@ module fhc_copy
   output logic [3:0]    cache_read,
   output logic [23:0]   cache_address,
   input  logic [1023:0] cache_data,
+  input  logic          cache_hold,
 
   output logic          busy
 );
@@ -482,7 +483,9 @@ module fhc_copy
   logic pattern_wait;
   logic copy_wait;
 
-  assign go = head_valid && slots_ready;
+  // A line-cache row that a fill could not write in the cycle before takes
+  // the macro port now: no slice goes and nothing is read.
+  assign go = head_valid && slots_ready && !cache_hold;
   assign preread_wait = head.preread && !copy_started && !preread_done;
   assign pattern_wait = head.pattern_offset && !copy_started && (x_slice || x_complete);
   assign copy_wait = preread_wait || pattern_wait;
@@ -1052,7 +1055,9 @@ module fhc_copy
   assign held_last = m_open_last;
 
   // status
-  assign copy_idle = !head_valid && !x_slice && !m_slice && !x_open_done && !m_open_done && far_count == '0 && !release_valid && near_drained;
-  assign busy = head_valid || x_slice || m_slice || fill != '0 || far_count != '0;
+  // A row that a frame close finishes alone is in the X and M stages with
+  // no slice, so x_complete and m_complete count as well.
+  assign copy_idle = !head_valid && !x_slice && !m_slice && !x_complete && !m_complete && !x_open_done && !m_open_done && far_count == '0 && !release_valid && near_drained;
+  assign busy = head_valid || x_slice || m_slice || x_complete || m_complete || fill != '0 || far_count != '0;
 
 endmodule

@@ -80,6 +80,7 @@ module fhc_datapath
   logic [3:0]    cache_read;
   logic [23:0]   cache_address;
   logic [1023:0] cache_data;
+  logic          cache_hold;
 
   logic error_count;
   logic copy_busy;
@@ -139,6 +140,7 @@ module fhc_datapath
     .cache_read    (cache_read),
     .cache_address (cache_address),
     .cache_data    (cache_data),
+    .cache_hold    (cache_hold),
     .busy          (copy_busy)
   );
 
@@ -183,7 +185,8 @@ module fhc_datapath
     .fill_way    (fill_way),
     .fill_set    (fill_set),
     .fill_data   (fill_data),
-    .fill_done   (fill_done)
+    .fill_done   (fill_done),
+    .fill_urgent (cache_hold)
   );
 
   assign error_literal = error_keep || error_count;

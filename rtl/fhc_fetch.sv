@@ -14,6 +14,8 @@ module fhc_fetch
   input  logic [4:0]   window_log2,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  wr_commit_pos,
+  output logic [31:6]  commit_line,
+  input  logic         commit_stale_set,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // AXI4 read master
@@ -276,6 +278,8 @@ module fhc_fetch
   logic                    candidate_send;
   logic [25:0]             line_distance;
   logic                    committed;
+  logic                    commit_stale_q;
+  logic                    commit_moving;
   logic [31:0]             candidate_position;
   logic [39:0]             candidate_address;
 
@@ -604,7 +608,7 @@ module fhc_fetch
   // sent in a later one. Every line ends on a multiple of 64, so the low bits
   // of the commit position cannot change the outcome and are not registered.
   assign line_distance = commit_q - candidate_line_q;
-  assign committed = !line_distance[25] && line_distance != '0;
+  assign committed = !commit_stale_q && !line_distance[25] && line_distance != '0;
   assign candidate_lost_now = (lost_vector & candidate_select) != '0;
   assign candidate_send = candidate_valid_q && (candidate_lost_q ? candidate_lost_now : committed) && (!arvalid_q || m_axi_arready);
   assign candidate_load = !start_read && !candidate_send && want_valid && !(candidate_valid_q && candidate_entry_q == want_entry && candidate_lost_q == want_lost);
@@ -653,6 +657,13 @@ module fhc_fetch
     end
   end
 
+  // After a restart to another line, wr_commit_pos may still hold the old
+  // stream's end, which would pass for a position in the new range. The
+  // commit position is then stale until it changes line, which it does only
+  // when the writer moves it to START_POS.
+  assign commit_moving = wr_commit_pos[31:6] != commit_q;
+  assign commit_line = commit_q;
+
   // AR channel and commit position registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -660,6 +671,7 @@ module fhc_fetch
       araddr_q <= '0;
       arid_q <= '0;
       commit_q <= '0;
+      commit_stale_q <= 1'b0;
       fetch_event_q <= 1'b0;
     end else begin
       if (candidate_send) begin
@@ -670,6 +682,7 @@ module fhc_fetch
         arvalid_q <= 1'b0;
       end
       commit_q <= wr_commit_pos[31:6];
+      commit_stale_q <= (commit_stale_q || commit_stale_set) && !commit_moving;
       fetch_event_q <= arvalid_q && m_axi_arready;
     end
   end

@@ -1,7 +1,8 @@
 // Line-cache data: one 64x256 macro a way, a 64-byte line in two rows. A fill
 // writes its low row in the cycle it is accepted and its high row from the
-// fill buffer after that, each only in a cycle in which the copy unit does not
-// read that way.
+// fill buffer after that. A copy read wins a way's port, but a row that could
+// not be written in one cycle raises fill_urgent in the next, in which the
+// copy unit reads nothing, so each row waits at most one cycle.
 module fhc_line_cache (
   input  logic          clk,
   input  logic          rst_n,
@@ -17,7 +18,8 @@ module fhc_line_cache (
   input  logic [1:0]    fill_way,
   input  logic [4:0]    fill_set,
   input  logic [511:0]  fill_data,
-  output logic          fill_done
+  output logic          fill_done,
+  output logic          fill_urgent
 );
 
   // fill buffer
@@ -77,11 +79,13 @@ module fhc_line_cache (
       pending_high <= 1'b0;
       fill_ready <= 1'b0;
       fill_done <= 1'b0;
+      fill_urgent <= 1'b0;
     end else begin
       pending_low <= pending_low_next;
       pending_high <= pending_high_next;
       fill_ready <= !pending_low_next && !pending_high_next;
       fill_done <= write_buffer_high;
+      fill_urgent <= (accept || pending_low || pending_high) && !write;
     end
   end
 

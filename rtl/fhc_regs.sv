@@ -277,15 +277,23 @@ module fhc_regs (
   logic [2:0] clear_errors;
   logic [2:0] error_events;
 
+  // A CONTROL write takes effect at a cfg_clk edge and reaches the core in
+  // the cycle after it, so a flush or restart is dropped when rst_n was low
+  // at that edge (reset_q) as well as when rst_n is low now. A counter or
+  // error clear in that cycle needs no such gate: the reset has just zeroed
+  // what it clears, and no event can arrive before the clear acts.
+  logic reset_q;
+
   always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
     flush_seen_q <= flush_q;
     restart_seen_q <= restart_q;
     clear_counters_seen_q <= clear_counters_q;
     clear_errors_seen_q <= clear_errors_q;
   end
 
-  assign flush_request = rst_n & flush_q & ~flush_seen_q;
-  assign restart_request = rst_n & restart_q & ~restart_seen_q;
+  assign flush_request = rst_n & ~reset_q & flush_q & ~flush_seen_q;
+  assign restart_request = rst_n & ~reset_q & restart_q & ~restart_seen_q;
   assign clear_counters = clear_counters_q & ~clear_counters_seen_q;
   assign clear_errors = clear_errors_q & ~clear_errors_seen_q;
   assign error_events = {error_literal, error_read, error_offset};

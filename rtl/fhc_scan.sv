@@ -27,6 +27,10 @@ module fhc_scan
   output logic         flushing,
   input  logic         copy_idle,
 
+  // writer commit position, by lines, and its hold after a restart
+  input  logic [31:6]  commit_line,
+  output logic         commit_stale_set,
+
   // tags
   output logic         lookup_read,
   output logic [4:0]   lookup_set,
@@ -161,6 +165,9 @@ module fhc_scan
   logic        quiet_q;
   logic        crossing_clear;
   logic        flush_clear;
+  logic        drain_done;
+  logic        writer_done_q;
+  logic        writer_at_end;
   logic        clear;
   logic        sequence_event_q;
   logic        offset_error_q;
@@ -445,18 +452,29 @@ module fhc_scan
   // covers a copy unit that reports a command one cycle after taking it.
   assign quiet = !s2_valid_q && !s3_valid_q && !started_q && rob_empty && copy_idle && table_idle;
   assign crossing_clear = head_valid && crossing && quiet && quiet_q;
-  assign flush_clear = flush_pending_q && !head_valid && quiet && quiet_q;
+  assign drain_done = flush_pending_q && !head_valid && quiet && quiet_q;
+
+  // A restart also waits until the writer has committed the old stream up to
+  // the line of its end (writer_done_q), since the writer moves
+  // wr_commit_pos into the new range only after that. If the writer is still
+  // in that line when the position is loaded, and the new range starts in
+  // another line, the fetch unit reads no line until wr_commit_pos moves.
+  assign writer_at_end = commit_line == position_q[31:6];
+  assign flush_clear = drain_done && (!restart_pending_q || writer_done_q);
+  assign commit_stale_set = load_position && writer_at_end && start_pos[31:6] != position_q[31:6];
   assign clear = crossing_clear || flush_clear;
   assign flush_pending_next = (flush_pending_q && !flush_clear) || flush_request || restart_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_q <= 1'b0;
+      writer_done_q <= 1'b0;
       flush_pending_q <= 1'b0;
       restart_pending_q <= 1'b0;
       offset_error_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
+      writer_done_q <= restart_pending_q && !flush_clear && (writer_done_q || (drain_done && !round_pending_q && writer_at_end));
       flush_pending_q <= flush_pending_next;
       restart_pending_q <= (restart_pending_q && !flush_clear) || restart_request;
       offset_error_q <= emit && !started_q && !no_match && zero_offset;
