@@ -28,7 +28,7 @@ SDC := constraints/fhc.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all kit synth floorplan scan pdn place cts route eco finish views \
-	signoff ci ci-flow eco-cells check-floorplan check-floorplan-final clock-report bench-far-spread early image image-route clean-flow
+	signoff ci ci-flow eco-cells check-floorplan check-floorplan-final clock-report bench-far-spread supply-points early image image-route clean-flow
 
 all: place
 
@@ -216,6 +216,11 @@ image: $(BUILD)/place/$(DESIGN).odb
 image-route: $(BUILD)/route/$(DESIGN).odb
 	$(PYTHON_EXE) flow/route_image.py $(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).png \
 	  --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEF_FILES)
+
+# Supply points of the static drop check, from the grid database, in the
+# form of the [power] sources of the sign-off configuration
+supply-points: $(BUILD)/pdn/$(DESIGN).odb
+	SUPPLY_DB=$(BUILD)/pdn/$(DESIGN).odb $(CHECK_OPENROAD) flow/supply_points.tcl
 
 # CI: the flow through global placement, its own checks, and sign-off's
 # early checks of the constraints and taps
