@@ -454,11 +454,12 @@ module fhc_scan
   assign crossing_clear = head_valid && crossing && quiet && quiet_q;
   assign drain_done = flush_pending_q && !head_valid && quiet && quiet_q;
 
-  // A restart also waits until the writer has committed the old stream up to
-  // the line of its end (writer_done_q), since the writer moves
-  // wr_commit_pos into the new range only after that. If the writer is still
-  // in that line when the position is loaded, and the new range starts in
-  // another line, the fetch unit reads no line until wr_commit_pos moves.
+  // A restart also waits until the writer has committed the stream up to the
+  // line of its end (writer_done_q, kept until the next sequence moves that
+  // end), since the writer moves wr_commit_pos into the new range only after
+  // that. If the writer is still in that line when the position is loaded,
+  // and the new range starts in another line, the fetch unit reads no line
+  // until wr_commit_pos moves.
   assign writer_at_end = commit_line == position_q[31:6];
   assign flush_clear = drain_done && (!restart_pending_q || writer_done_q);
   assign commit_stale_set = load_position && writer_at_end && start_pos[31:6] != position_q[31:6];
@@ -474,7 +475,7 @@ module fhc_scan
       offset_error_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
-      writer_done_q <= restart_pending_q && !flush_clear && (writer_done_q || (drain_done && !round_pending_q && writer_at_end));
+      writer_done_q <= !push && !flush_clear && (writer_done_q || (!head_valid && !started_q && !round_pending_q && writer_at_end));
       flush_pending_q <= flush_pending_next;
       restart_pending_q <= (restart_pending_q && !flush_clear) || restart_request;
       offset_error_q <= emit && !started_q && !no_match && zero_offset;
