@@ -205,8 +205,12 @@ register at that edge at every corner is the scan unit's ``started_q``,
 pin at most 470 ps after the block's mean clock arrival. ``cfg_clk`` then
 rises on the same ``clk`` edges as the register clock. The register clock
 must be divided from the same ``clk`` and be in phase with it, and the
-AXI4-Lite master and the source of ``cfg_rst_n`` run on it. A register on ``cfg_clken`` at the top level would
-move the block's register edge one core cycle later than the die's.
+AXI4-Lite master and the source of ``cfg_rst_n`` run on it. A register on
+``cfg_clken`` at the top level would move the block's register edge one core
+cycle later than the die's. ``cfg_clken`` must never be high in two
+consecutive core cycles: the constraints time ``cfg_clk`` as ``clk`` divided
+by two, and the AXI4-Lite budgets and the path from ``cfg_rst_n`` to the
+ready outputs do not fit in one core cycle.
 
 In scan shift, ``clk`` runs at 100 MHz with ``scan_en`` high. The gate of
 ``cfg_clk`` then passes the clock through its test enable, so ``cfg_clken``
@@ -273,17 +277,14 @@ functional mode, so the pattern generator treats them as ordinary inputs.
 There is no other test pin.
 
 The shift mode gives every input, ``scan_en`` included, 3,000 ps from the
-mean arrival in the 10 ns cycle. The functional mode holds ``scan_en`` at 0
-and does not time it, so ``scan_en`` may change only while the clock runs at
+mean arrival in the 10 ns cycle. It leaves ``scan_en`` free, so the paths
+from ``scan_en`` to the scan-enable pins of the flops and of the clock
+gates are timed against the shift clock, as at the change between shift and
+capture, together with the shift paths through the scan inputs, the flops
+behind clock gates included. The functional mode holds ``scan_en`` at 0 and
+does not time it, so ``scan_en`` may change only while the clock runs at
 the shift rate. Capture at the functional clock rate is not covered by
 these constraints.
-
-Note that flat shift timing with ``fhc_shift.sdc`` leaves out the flops
-behind clock gates. With ``scan_en`` held at 1 the timer disables the
-rising-edge arc of the ASAP7 clock gates (``report_disabled_edges`` lists it
-as constant), so no path starts or ends at those flops in shift mode. Their
-scan inputs keep their checks in functional mode, where the gates pass the
-clock, so hold on the chains is timed there.
 
 Timing at the boundary
 ----------------------

@@ -32,9 +32,10 @@ Port                    Dir    Description
 The top level drives ``cfg_clken`` high during the core cycle before each
 rising edge of its 533 MHz register clock, so ``cfg_clk`` rises exactly at the
 ``clk`` edges that end a cycle with ``cfg_clken`` high. The AXI4-Lite port is
-sampled and driven on those edges only. ``cfg_clken`` is expected to alternate
-(high every second core cycle); the block works with any pattern, but
-register accesses then run at that rate.
+sampled and driven on those edges only. ``cfg_clken`` is never high in two
+consecutive core cycles, so ``cfg_clk`` runs at most at half the core rate.
+It is normally high every second core cycle; with a sparser pattern the
+register accesses run at the rate that it gives.
 
 Both resets are synchronous and act on the rising edge of their own clock
 (``clk`` for ``rst_n``, ``cfg_clk`` for ``cfg_rst_n``). ``cfg_rst_n`` must be
@@ -87,7 +88,8 @@ The writer stores each beat at DRAM address ``base + (32r mod W)``, where
 The block reads a 64-byte line from DRAM only when all of its bytes lie below
 ``wr_commit_pos`` (compared modulo 2\ :sup:`32`, as a signed difference), and
 waits otherwise. ``wr_commit_pos`` must never decrease, except through a wrap
-of 2\ :sup:`32` or a reset.
+of 2\ :sup:`32`, a reset, or the move to ``START_POS`` after a restart (see
+``CONTROL``).
 
 Sequences (west)
 ----------------
@@ -121,6 +123,8 @@ match length repeats the last ``O`` bytes (an offset of 1 repeats one byte).
   match within the window always reads the DRAM address that the rule above
   gives, wherever the stream started. No error is raised in either case,
   since the block keeps no record of where the history starts.
+* The padding between a frame's last byte and the next row has no specified
+  content, so a match that reads it copies unspecified bytes.
 * With ``M`` = 0 the offset is ignored and no error is raised.
 
 A far match may read bytes that the block has not yet sent when the sequence
@@ -228,7 +232,8 @@ addresses: ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[7:0]``,
 Address bits 1:0 are ignored. A write takes effect when both its address and
 its data have been accepted, and ``wstrb`` selects bytes. One write and one
 read may be in progress at once; each is answered before the next of its kind
-is accepted. Every access gets an OKAY response; an access to an address not
+is accepted, and the next address of the same kind is accepted at the
+earliest at the ``cfg_clk`` edge after the response handshake. Every access gets an OKAY response; an access to an address not
 in the table reads 0 and writes nothing. When a write and a read meet in the
 same ``cfg_clk`` cycle, the write takes effect first and the read returns the
 new value.
@@ -242,23 +247,31 @@ Address      Name              Access  Reset      Description
 0x0C         ``HIST_BASE_HI``  RW      0          History base bits 39:32 in bits 7:0
 0x10         ``WINDOW_LOG2``   RW      22         Window size ``W`` = 2\ :sup:`n`, bits 4:0, 15 to 30
 0x14         ``START_POS``     RW      0          Stream position after a restart, bits 31:5; bits 4:0 read 0
-0x18         ``POSITION``      R       0          Position of the next output byte
+0x18         ``POSITION``      R       0          Position after the last byte that the copy unit has produced (see below)
 0x20         ``SEQUENCES``     R       0          Sequences accepted
 0x24         ``OUT_BEATS``     R       0          Output beats sent
-0x28         ``LOOKUPS``       R       0          Far line lookups
+0x28         ``LOOKUPS``       R       0          Far line lookups, one for each line of each piece of a far match
 0x2C         ``FETCHES``       R       0          Line reads issued on AR
 0x30         ``COMMIT_WAITS``  R       0          Cycles in which a fetch waited for ``wr_commit_pos``
 ===========  ================  ======  =========  =====================================================
 
-A write to ``WINDOW_LOG2`` outside 15 to 30 stores the nearest limit. Only
-the bits of ``HIST_BASE`` at and above ``WINDOW_LOG2`` are used.
+A write to ``WINDOW_LOG2`` takes bits 4:0 and ignores bits 31:5, and a value
+outside 15 to 30 stores the nearest limit. Only the bits of ``HIST_BASE`` at
+and above ``WINDOW_LOG2`` are used. Bits that the table does not name read 0,
+and writes to them are ignored.
+
+``POSITION`` is not aligned to a row. It lies between the position of the
+next beat on ``out`` and the end of the accepted sequences, and equals the
+next output byte's position when the block is idle. A far match is cut into
+pieces at its source position and every 64 source bytes after it, and a piece
+touches one or two lines, each of which counts one in ``LOOKUPS``.
 
 ``STATUS`` bits:
 
 =====  ===============  ======  ===============================================
 Bit    Name             Access  Meaning
 =====  ===============  ======  ===============================================
-0      ``BUSY``         R       A sequence, literal, beat or line read is in the block
+0      ``BUSY``         R       A sequence, literal, beat, line read or read response (one with an unknown ID included) is in the block
 1      ``FLUSHING``     R       A flush or restart is in progress
 8      ``ERR_OFFSET``   W1C     A match had offset 0 or an offset above ``W``
 9      ``ERR_READ``     W1C     A bad read response (see above)
@@ -266,9 +279,11 @@ Bit    Name             Access  Meaning
 =====  ===============  ======  ===============================================
 
 Counters count core events in the core clock domain, one per event (two
-sequences in two consecutive core cycles count two), wrap at 2\ :sup:`32`, and
-are sampled at the first ``cfg_clk`` edge after the one that accepts the read. ``CLEAR_COUNTERS``
-clears them; an event in the same cycle is lost. The error flags are held in
+sequences in two consecutive core cycles count two), and wrap at
+2\ :sup:`32`. Every register read is sampled at the first ``cfg_clk`` edge
+after the one that accepts it, and a counter read counts the events at core
+edges up to two edges before that sampling edge. ``CLEAR_COUNTERS`` drops the
+events up to and including the core edge at which its write takes effect. The error flags are held in
 the core domain; a W1C write clears a flag, and an error in the same core
 cycle as the clear sets it again.
 
@@ -286,12 +301,33 @@ word of ``HIST_BASE``) or reset by ``cfg_rst_n`` while it was in the block.
 A flush (``FLUSH`` or ``RESTART``) lets every sequence already accepted finish,
 waits for all line reads to return, empties the line cache, and then loads
 the configuration. ``RESTART`` also sets the stream position to ``START_POS``.
-``seq_ready`` is low from the cycle after the flush is seen until it is done,
-and ``STATUS.FLUSHING`` is set over the same time. A ``FLUSH`` or ``RESTART``
-written during a flush is merged with it (a ``RESTART`` then wins).
+The core sees a ``FLUSH`` or ``RESTART`` at the first ``clk`` edge after the
+one at which its write takes effect. A sequence accepted at or before that
+edge finishes before the flush, and ``seq_ready`` is low from the next cycle
+until the flush ends. ``STATUS.FLUSHING`` is set over the same time. The
+write's B response comes at or after that edge, so a decoder that presents
+the next frame only after the response starts it after a restart. A
+``FLUSH`` or ``RESTART`` written during a flush is merged with it (a
+``RESTART`` then wins).
+
+A flush ends once every beat of the sequences before it has been produced;
+the last may still wait on ``out``. It loads what the registers hold at the
+edge at which it ends (``STATUS.FLUSHING`` falls), so a register written or
+reset during a flush may or may not be loaded by it. Software writes the
+registers before ``FLUSH``.
+
 Software writes ``RESTART`` only between frames, after the last sequence of a
-frame has been accepted, and the writer follows it with a ``wr_commit_pos`` in
-the new position range.
+frame has been accepted. The writer goes on committing the beats of the old
+stream. Once ``wr_commit_pos`` has shown the position after the old stream's
+last beat for at least one ``clk`` cycle, the writer sets it to
+``START_POS`` and counts up from there as it commits the new stream. It
+makes that move at the latest when it commits the new stream's first beat,
+and it may make it before the restart has ended. A restart ends only once
+``wr_commit_pos`` has reached the 64-byte line of the old stream's end, so
+the writer's lag adds to it. When ``START_POS`` lies in another line, the
+block then reads no line until ``wr_commit_pos`` has left that line, so a
+value of the old stream never passes for one of the new stream, whatever
+``START_POS`` is.
 
 The same drain and clear also happen by themselves when the stream position
 of the next sequence crosses a multiple of 2\ :sup:`31`, so that no line in

@@ -543,8 +543,13 @@ descriptor's release. A far head loaded in the last cycle therefore waits one
 cycle before it issues anything. A head whose lines are not all held issues
 its literal run once on its own and then waits. A descriptor offered from S3
 to a copy unit that is not ready is written, and issues from the head one or
-two cycles later. At 96 descriptors the ROB is about 12,900 cells in
-synthesis, most of them the ring's flops and its read multiplexer.
+two cycles later.
+
+The block is built with ``ROB_DEPTH`` 64, the low end of the accepted range
+of 64 to 128, because the first full synthesis at the planned 96 counted
+91,656 cells against the estimate of about 50,000. At 64 the ROB is about
+9,750 cells in synthesis (about 12,900 at 96), most of them the ring's flops
+and its read multiplexer.
 
 Copy unit
 ---------
