@@ -367,8 +367,6 @@ module fhc_tb;
   int              out_ready_percent = 100;
   int              commit_lag = 0;
   bit              compare_data = 1'b1;
-  bit              commit_set_request = 1'b0;
-  bit [31:0]       commit_set_value = '0;
   commit_t         commit_queue [$];
   longint unsigned out_beats_total = 0;
   longint unsigned out_bytes_total = 0;
@@ -382,6 +380,17 @@ module fhc_tb;
   logic [255:0]    out_data_held = '0;
   logic [31:0]     out_keep_held = '0;
   logic            out_last_held = 1'b0;
+
+  // At a restart the writer commits the rest of the old stream with its
+  // usual lag, shows the old stream's end for at least one cycle and only
+  // then moves wr_commit_pos to the new start. From the end of the restart
+  // until that move the block may read no line.
+  bit              commit_move_pending = 1'b0;
+  bit              row_move_pending = 1'b0;
+  bit              old_end_reached = 1'b0;
+  bit              ended_before_move = 1'b0;
+  bit [31:0]       old_stream_end = '0;
+  bit [31:0]       new_stream_start = '0;
 
   // cycle in which the beat of timed_row is taken, for the latency probes
   bit              timed_armed = 1'b0;
@@ -426,6 +435,10 @@ module fhc_tb;
       fail($sformatf("writer at row %07h, model at row %07h", writer_row, expected.row));
     position = {writer_row, 5'd0};
     writer_row = writer_row + 27'd1;
+    if (row_move_pending && writer_row == old_stream_end[31:5]) begin
+      writer_row = new_stream_start[31:5];
+      row_move_pending = 1'b0;
+    end
     model.dram.write_row(model.address_of(position), out_tdata, out_tkeep);
     commit.due = cycle + commit_lag;
     commit.value = position + 32;
@@ -441,15 +454,34 @@ module fhc_tb;
     end
   endfunction
 
+  // Called once the RESTART write has been answered, with the position
+  // after the old stream's last beat. A writer that moved before the block
+  // had taken the RESTART would leave it waiting for the old end.
+  function automatic void writer_restart(bit [31:0] old_end, bit [31:0] start);
+    old_stream_end = old_end;
+    new_stream_start = {start[31:5], 5'd0};
+    old_end_reached = 1'b0;
+    ended_before_move = 1'b0;
+    commit_move_pending = 1'b1;
+    row_move_pending = 1'b1;
+    if (writer_row == old_end[31:5]) begin
+      writer_row = new_stream_start[31:5];
+      row_move_pending = 1'b0;
+    end
+  endfunction
+
   always @(posedge clk) begin
     commit_t commit;
+    bit commit_held;
     if (!rst_n) begin
       commit_queue.delete();
       wr_commit_pos <= '0;
       writer_row = '0;
       out_waiting <= 1'b0;
       quiet_cycles = 0;
-      commit_set_request = 1'b0;
+      commit_move_pending = 1'b0;
+      row_move_pending = 1'b0;
+      ended_before_move = 1'b0;
     end else begin
       if (started && out_waiting) begin
         if (!out_tvalid)
@@ -473,15 +505,19 @@ module fhc_tb;
       out_keep_held <= out_tkeep;
       out_last_held <= out_tlast;
 
-      if (commit_set_request) begin
-        commit_queue.delete();
-        wr_commit_pos <= commit_set_value;
-        writer_row = commit_set_value[31:5];
-        commit_set_request = 1'b0;
+      // commit, or move to the new stream
+      if (commit_move_pending && wr_commit_pos == old_stream_end) begin
+        old_end_reached = 1'b1;
+        wr_commit_pos <= new_stream_start;
+        commit_move_pending = 1'b0;
+        ended_before_move = 1'b0;
       end else begin
-        while (commit_queue.size() > 0 && commit_queue[0].due <= cycle) begin
+        commit_held = 1'b0;
+        while (commit_queue.size() > 0 && commit_queue[0].due <= cycle && !commit_held) begin
           commit = commit_queue.pop_front();
           wr_commit_pos <= commit.value;
+          if (commit_move_pending && commit.value == old_stream_end)
+            commit_held = 1'b1;
         end
       end
     end
@@ -521,6 +557,7 @@ module fhc_tb;
   logic [39:0]     ar_address_held = '0;
   logic [6:0]      ar_id_held = '0;
   bit [31:0]       ar_commit = '0;
+  bit              ar_before_move = 1'b0;
   int unsigned     rready_low_cycles = 0;
   int unsigned     rready_limit = 64;
   int unsigned     response_wait_max = 0;
@@ -600,6 +637,9 @@ module fhc_tb;
         fail($sformatf("second read of line %010h while one is outstanding", m_axi_araddr));
     end
     check_line(m_axi_araddr, ar_commit);
+    if (ar_before_move)
+      fail($sformatf("read of line %010h after a restart, with wr_commit_pos at %08h before the writer moved it to %08h",
+                     m_axi_araddr, ar_commit, new_stream_start));
     read.id = m_axi_arid;
     read.address = m_axi_araddr;
     read.due = cycle + read_latency - 1 + ((read_jitter > 0) ? $urandom_range(read_jitter) : 0);
@@ -705,8 +745,10 @@ module fhc_tb;
       // address channel
       if (started && ar_waiting && (!m_axi_arvalid || m_axi_araddr !== ar_address_held || m_axi_arid !== ar_id_held))
         fail("AR request changed or withdrawn before it was accepted");
-      if (m_axi_arvalid && !ar_waiting)
+      if (m_axi_arvalid && !ar_waiting) begin
         ar_commit = wr_commit_pos;
+        ar_before_move = ended_before_move;
+      end
       if (m_axi_arvalid && m_axi_arready) begin
         accept_read();
         fetches_total <= fetches_total + 1;
@@ -1215,26 +1257,41 @@ module fhc_tb;
   endtask
 
   // The core loads the configuration at the end of a flush; a restart also
-  // moves the stream, and the writer follows with its commit position.
-  task automatic flush_and_wait(bit restart);
+  // moves the stream. A restart may end only once wr_commit_pos has shown
+  // the old stream's end, which the writer reaches after its usual lag.
+  task automatic wait_flush_end(bit restart, int limit = 4000);
     bit [31:0] status;
+    string name;
     int guard;
+    name = "flush";
+    if (restart)
+      name = "restart";
     guard = 0;
-    reg_write(REG_CONTROL, restart ? CONTROL_RESTART : CONTROL_FLUSH);
     do begin
       reg_read(REG_STATUS, status);
       guard++;
-      if (guard > 4000)
-        fail("flush did not end");
+      if (guard > limit)
+        fail($sformatf("%s did not end in %0d STATUS reads", name, limit));
     end while (status[STATUS_FLUSHING]);
     if (reads.size() != 0)
       fail($sformatf("flush ended with %0d reads outstanding", reads.size()));
     model.set_config(register_base, register_window);
     if (restart) begin
+      if (!old_end_reached)
+        fail($sformatf("restart ended with wr_commit_pos at %08h, before the old stream's end %08h",
+                       wr_commit_pos, old_stream_end));
       model.restart(register_start);
-      commit_set_value = register_start;
-      commit_set_request = 1'b1;
+      ended_before_move = commit_move_pending;
     end
+  endtask
+
+  task automatic flush_and_wait(bit restart);
+    bit [31:0] old_end;
+    old_end = model.position;
+    reg_write(REG_CONTROL, restart ? CONTROL_RESTART : CONTROL_FLUSH);
+    if (restart)
+      writer_restart(old_end, register_start);
+    wait_flush_end(restart);
   endtask
 
   task automatic restart_at(bit [31:0] start);
@@ -1708,6 +1765,7 @@ module fhc_tb;
     far_hit_latency(latency);
     if (latency > 9)
       fail($sformatf("far hit latency %0d cycles, specified at most 9", latency));
+
     expect_errors(3'b000);
   endtask
 
@@ -1736,6 +1794,26 @@ module fhc_tb;
     expect_errors(3'b000);
   endtask
 
+  // The writer commits 300 cycles after each beat. A restart to a position
+  // below the old stream's end, or 2^31 or more above it, is followed by a
+  // far match over its own literals, whose lines held other bytes before the
+  // writer stored them. The block must wait until the writer has moved to
+  // the new range and passed them.
+  task automatic restart_away(bit [31:0] start);
+    sequence_record_t record;
+    phase($sformatf("restart from 0x9c40 to %08h with the writer 300 cycles behind", start));
+    core_reset();
+    commit_lag = 300;
+    reg_write(REG_START_POS, start);
+    record = add_sequence(40000, 0, 0, 1);
+    wait_accepted(record.index);
+    flush_and_wait(1'b1);
+    phase($sformatf("restart ended, wr_commit_pos at %08h", wr_commit_pos));
+    void'(add_sequence(20000, 500, 17000, 1));
+    wait_idle(20000);
+    commit_lag = 0;
+  endtask
+
   // matches that read their own output, with the writer's commit lagging
   task automatic test_commit();
     bit [31:0] commit_waits;
@@ -1755,6 +1833,10 @@ module fhc_tb;
     $display("FIGURE lagging_commit_waits %0d", commit_waits);
     if (commit_waits == 0)
       fail("COMMIT_WAITS is 0 although fetches had to wait for wr_commit_pos");
+    expect_errors(3'b000);
+
+    restart_away(32'hffff_9c40);
+    restart_away(32'h9000_9c40);
     expect_errors(3'b000);
   endtask
 
@@ -2924,21 +3006,13 @@ module fhc_tb;
     reg_write(REG_START_POS, 32'h2000_0040);
     reg_write(REG_CONTROL, CONTROL_FLUSH);
     reg_write(REG_CONTROL, CONTROL_RESTART);
-    guard = 0;
-    do begin
-      reg_read(REG_STATUS, status);
-      guard++;
-      if (guard > 4000)
-        fail("merged flush did not end");
-    end while (status[STATUS_FLUSHING]);
-    model.set_config(register_base, register_window);
-    model.restart(register_start);
-    commit_set_value = register_start;
-    commit_set_request = 1'b1;
+    writer_restart(model.position, register_start);
+    wait_flush_end(1'b1);
     reg_expect(REG_POSITION, 32'h2000_0040, "POSITION after a RESTART merged into a flush");
     void'(add_sequence(50, 30, 40, 1));
     wait_idle();
     reg_expect(REG_POSITION, model.position, "POSITION after a frame");
+
   endtask
 
   // Each scan pipeline case starts from a core reset with 40,000 literal
