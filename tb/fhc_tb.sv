@@ -1133,6 +1133,54 @@ module fhc_tb;
     reg_write(REG_HIST_BASE_HI, {24'd0, base[39:32]});
   endtask
 
+  // A timed CONTROL write: presented in the cycle before a cfg_clk edge,
+  // withdrawn after it, and its response taken later.
+  task automatic control_present(bit [31:0] data);
+    if (!cfg_clken)
+      fail("timed CONTROL write presented away from a cfg_clk edge");
+    if (!(s_axil_awready && s_axil_wready))
+      fail("AXI4-Lite not ready for a timed CONTROL write");
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= REG_CONTROL;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hf;
+    last_write_cycle = cycle;
+  endtask
+
+  task automatic control_withdraw();
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+  endtask
+
+  // bready reaches the port before the coming edge, so a response already
+  // waiting is taken at the next cfg_clk edge
+  task automatic control_response();
+    int guard;
+    s_axil_bready <= 1'b1;
+    guard = 0;
+    while (!(cfg_clken && s_axil_bvalid)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400)
+        fail("no response to a timed CONTROL write");
+    end
+    @(negedge clk);
+    s_axil_bready <= 1'b0;
+  endtask
+
+  // Returns the number of the clk edge that takes the write, the first
+  // cfg_clk edge from edge target on.
+  task automatic control_write_at(longint unsigned target, bit [31:0] data, output longint unsigned effect);
+    while (cycle < target || !cfg_clken)
+      @(negedge clk);
+    control_present(data);
+    effect = cycle;
+    @(negedge clk);
+    control_withdraw();
+    control_response();
+  endtask
+
   // ---------------------------------------------------------------------
   // Stimulus
 
@@ -3013,6 +3061,61 @@ module fhc_tb;
     wait_idle();
     reg_expect(REG_POSITION, model.position, "POSITION after a frame");
 
+    restart_after_empty_close();
+  endtask
+
+  // A frame closed by two empty sequences right after a literal run, and a
+  // RESTART one to seven cycles after the last of them, while the run is
+  // still being copied. After a frame of near copies a FLUSH must end, and
+  // the block must go idle and take the next frame.
+  task automatic restart_after_empty_close();
+    sequence_record_t record;
+    longint unsigned effect;
+    bit [31:0] old_end;
+    for (int trial = 0; trial < 8; trial++) begin
+      core_reset();
+      void'(add_sequence(20000, 0, 0, 1));
+      wait_idle();
+      reg_write(REG_START_POS, 32'h000f_ab60);
+
+      // the sequences are let go on either phase of cfg_clken, so that the
+      // write can land an odd or an even number of cycles after them
+      sequence_hold = 1'b1;
+      accept_log = 1'b1;
+      accept_cycles.delete();
+      void'(add_sequence(459, 0, 0, 0));
+      void'(add_sequence(0, 0, 0, 0));
+      record = add_sequence(0, 0, 0, 1);
+      tick(20);
+      while (cfg_clken != trial[0])
+        @(negedge clk);
+      sequence_hold = 1'b0;
+      wait_accepted(record.index);
+      accept_log = 1'b0;
+      old_end = model.position;
+      control_write_at(last_accept_cycle + 1 + trial / 2, CONTROL_RESTART, effect);
+      writer_restart(old_end, register_start);
+      phase($sformatf("frame closed by empty sequences accepted at cycles %0d, %0d and %0d, RESTART taken at cycle %0d",
+                      accept_cycles[0], accept_cycles[1], accept_cycles[2], effect));
+      wait_flush_end(1'b1, 300);
+
+      // six near copies
+      void'(add_sequence(64, 40, 64, 0));
+      void'(add_sequence(0, 32, 17, 0));
+      void'(add_sequence(0, 100, 100, 0));
+      void'(add_sequence(0, 48, 1, 0));
+      void'(add_sequence(0, 64, 200, 0));
+      void'(add_sequence(0, 33, 31, 1));
+      wait_idle();
+
+      reg_write(REG_CONTROL, CONTROL_FLUSH);
+      wait_flush_end(1'b0, 300);
+      void'(add_sequence(40, 60, 20, 1));
+      wait_idle(2000);
+      wait_not_busy();
+      check_counters("after a flush that followed a restart", 1'b0);
+    end
+    expect_errors(3'b000);
   endtask
 
   // Each scan pipeline case starts from a core reset with 40,000 literal
