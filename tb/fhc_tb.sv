@@ -2108,6 +2108,69 @@ module fhc_tb;
     expect_errors(3'b000);
 
     cfg_reset_in_access();
+
+    default_ports();
+    reg_write(REG_START_POS, 32'h0000_4000);
+    for (int low_edges = 2; low_edges >= 0; low_edges--) begin
+      control_at_release(CONTROL_RESTART, low_edges);
+      control_at_release(CONTROL_FLUSH, low_edges);
+    end
+    expect_errors(3'b000);
+  endtask
+
+  // A CONTROL write taken low_edges edges before the first edge that
+  // samples rst_n high. At the last two edges that sample it low the write
+  // is ignored; at the first that samples it high it acts.
+  task automatic control_at_release(bit [31:0] request, int low_edges);
+    string edges [3];
+    string name;
+    edges = '{"at the first edge that samples rst_n high", "at the last edge that samples rst_n low",
+              "two edges before the end of rst_n"};
+    name = "FLUSH";
+    if (request == CONTROL_RESTART)
+      name = "RESTART";
+    name = {name, " taken ", edges[low_edges]};
+    phase(name);
+    core_reset_assert();
+    tick(4);
+    if (low_edges > 0)
+      void'(add_sequence(40, 64, 30, 1));
+    while (!cfg_clken)
+      @(negedge clk);
+    control_present(request);
+    if (low_edges == 0)
+      rst_n <= 1'b1;
+    @(negedge clk);
+    control_withdraw();
+    if (low_edges > 0) begin
+      tick(low_edges - 1);
+      rst_n <= 1'b1;
+      @(negedge clk);
+    end
+
+    // first cycle after the reset
+    if (!seq_ready)
+      fail($sformatf("seq_ready low in the first cycle after rst_n, %s", name));
+    if (low_edges > 0 && !(seq_valid && seq_ready))
+      fail($sformatf("no sequence accepted in the first cycle after rst_n, %s", name));
+    control_response();
+
+    if (low_edges > 0) begin
+      wait_idle();
+      wait_not_busy();
+      reg_expect(REG_STATUS, 32'd0, {"STATUS after ", name});
+      check_counters({"after ", name}, 1'b0);
+    end else begin
+      if (request == CONTROL_RESTART)
+        writer_restart(model.position, register_start);
+      wait_flush_end(request == CONTROL_RESTART, 200);
+      reg_expect(REG_POSITION, model.position, {"POSITION after ", name});
+      void'(add_sequence(2048, 0, 0, 0));
+      void'(add_sequence(0, 64, 20000, 0));
+      void'(add_sequence(10, 50, 30, 1));
+      wait_idle();
+      check_counters({"after traffic following ", name}, 1'b0);
+    end
   endtask
 
   // The master faces the block with cfg_rst_n as its own reset, so it drops
