@@ -559,8 +559,9 @@ module fhc_tb;
   bit [31:0]       ar_commit = '0;
   bit              ar_before_move = 1'b0;
   int unsigned     rready_low_cycles = 0;
-  int unsigned     rready_limit = 64;
+  int unsigned     rready_limit = 4;
   int unsigned     response_wait_max = 0;
+  int unsigned     rready_low_worst = 0;
 
   // A response that a run places against the AR channel: its ID, the cycle
   // in which it is presented, and, while ar_hold is set, the one cycle in
@@ -788,8 +789,10 @@ module fhc_tb;
         rready_low_cycles++;
         if (rready_low_cycles > response_wait_max)
           response_wait_max = rready_low_cycles;
+        if (rready_low_cycles > rready_low_worst)
+          rready_low_worst = rready_low_cycles;
         if (rready_low_cycles > rready_limit)
-          fail($sformatf("m_axi_rready low for %0d cycles with a response waiting", rready_limit));
+          fail($sformatf("m_axi_rready low for more than %0d cycles with a response waiting", rready_limit));
       end else begin
         rready_low_cycles = 0;
       end
@@ -1814,7 +1817,26 @@ module fhc_tb;
     if (latency > 9)
       fail($sformatf("far hit latency %0d cycles, specified at most 9", latency));
 
+    long_far_responses();
     expect_errors(3'b000);
+  endtask
+
+  // Two long far copies, the first over its own output, with every
+  // response 10 to 60 cycles after its read address and in any order. The
+  // copy unit reads one way in most cycles while lines return to it.
+  task automatic long_far_responses();
+    phase("two 200,000-byte far copies with reads answered in 10 to 60 cycles");
+    read_latency = 10;
+    read_jitter = 50;
+    read_shuffle = 1'b1;
+    response_wait_max = 0;
+    void'(add_sequence(0, 200000, NEAR_LIMIT + 1, 1));
+    void'(add_sequence(0, 200000, 32'h0010_0000, 1));
+    wait_idle(100000);
+    phase($sformatf("m_axi_rready low for at most %0d cycles with a response waiting", response_wait_max));
+    read_latency = 300;
+    read_jitter = 0;
+    read_shuffle = 1'b0;
   endtask
 
   // Far sources that the block has not sent when their sequence arrives,
@@ -3564,7 +3586,7 @@ module fhc_tb;
     foreach (pinned[i])
       if (reads_of(pinned[i]) != pinned_reads[i] + 1 || find_read(pinned[i]) >= 0)
         fail($sformatf("line %010h of set 1 not read and returned once", pinned[i]));
-    if (response_wait_max > 4)
+    if (response_wait_max > rready_limit)
       fail($sformatf("a response waited %0d cycles for m_axi_rready while the head's line was held back", response_wait_max));
     phase($sformatf("responses waited at most %0d cycles; the fifth line of set 1 was read %0d times",
                     response_wait_max, reads_of(fifth_address) - fifth_reads));
@@ -3863,6 +3885,7 @@ module fhc_tb;
     endcase
 
     wait_idle();
+    $display("FIGURE rready_low_cycles %0d", rready_low_worst);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
