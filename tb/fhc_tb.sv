@@ -1688,6 +1688,47 @@ module fhc_tb;
     expect_errors(3'b000);
   endtask
 
+  // Near matches with no literals, 32 to 128 bytes from 1 byte to 16 KiB
+  // back, after a frame of 16 KiB of literals
+  task automatic test_near_only();
+    int unsigned match_length;
+    longint unsigned first_byte;
+    longint unsigned total;
+    real rate;
+    restart_at(32'h0020_0000);
+    void'(add_sequence(NEAR_LIMIT, 0, 0, 1));
+    wait_idle();
+    first_byte = out_bytes_total;
+    total = 0;
+    for (int n = 0; n < 2000; n++) begin
+      match_length = $urandom_range(128, 32);
+      void'(add_sequence(0, match_length, $urandom_range(NEAR_LIMIT, 1), n == 1999));
+      total += match_length;
+    end
+    measure_window("near_only", first_byte, total, rate);
+    wait_idle();
+    expect_errors(3'b000);
+  endtask
+
+  // sequences of 32 to 64 literal bytes and no match, in one frame
+  task automatic test_literal_only();
+    int unsigned literal_length;
+    longint unsigned first_byte;
+    longint unsigned total;
+    real rate;
+    restart_at(32'h0020_0000);
+    first_byte = out_bytes_total;
+    total = 0;
+    for (int n = 0; n < 3000; n++) begin
+      literal_length = $urandom_range(64, 32);
+      void'(add_sequence(literal_length, 0, 0, n == 2999));
+      total += literal_length;
+    end
+    measure_window("literal_only", first_byte, total, rate);
+    wait_idle();
+    expect_errors(3'b000);
+  endtask
+
   // A frame of 50 bytes leaves a padded row, and a far copy of it later
   // reads the bytes from the rows where the writer put them.
   task automatic short_frame_history();
@@ -3871,6 +3912,8 @@ module fhc_tb;
       "workload":     test_workload();
       "far_copies":   test_far_copies();
       "far_spread":   test_far_spread();
+      "near_only":    test_near_only();
+      "literal_only": test_literal_only();
       "commit":       test_commit();
       "crossing":     test_crossing();
       "resets":       test_resets();
