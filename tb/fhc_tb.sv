@@ -367,8 +367,6 @@ module fhc_tb;
   int              out_ready_percent = 100;
   int              commit_lag = 0;
   bit              compare_data = 1'b1;
-  bit              commit_set_request = 1'b0;
-  bit [31:0]       commit_set_value = '0;
   commit_t         commit_queue [$];
   longint unsigned out_beats_total = 0;
   longint unsigned out_bytes_total = 0;
@@ -382,6 +380,17 @@ module fhc_tb;
   logic [255:0]    out_data_held = '0;
   logic [31:0]     out_keep_held = '0;
   logic            out_last_held = 1'b0;
+
+  // At a restart the writer commits the rest of the old stream with its
+  // usual lag, shows the old stream's end for at least one cycle and only
+  // then moves wr_commit_pos to the new start. From the end of the restart
+  // until that move the block may read no line.
+  bit              commit_move_pending = 1'b0;
+  bit              row_move_pending = 1'b0;
+  bit              old_end_reached = 1'b0;
+  bit              ended_before_move = 1'b0;
+  bit [31:0]       old_stream_end = '0;
+  bit [31:0]       new_stream_start = '0;
 
   // cycle in which the beat of timed_row is taken, for the latency probes
   bit              timed_armed = 1'b0;
@@ -426,6 +435,10 @@ module fhc_tb;
       fail($sformatf("writer at row %07h, model at row %07h", writer_row, expected.row));
     position = {writer_row, 5'd0};
     writer_row = writer_row + 27'd1;
+    if (row_move_pending && writer_row == old_stream_end[31:5]) begin
+      writer_row = new_stream_start[31:5];
+      row_move_pending = 1'b0;
+    end
     model.dram.write_row(model.address_of(position), out_tdata, out_tkeep);
     commit.due = cycle + commit_lag;
     commit.value = position + 32;
@@ -441,15 +454,34 @@ module fhc_tb;
     end
   endfunction
 
+  // Called once the RESTART write has been answered, with the position
+  // after the old stream's last beat. A writer that moved before the block
+  // had taken the RESTART would leave it waiting for the old end.
+  function automatic void writer_restart(bit [31:0] old_end, bit [31:0] start);
+    old_stream_end = old_end;
+    new_stream_start = {start[31:5], 5'd0};
+    old_end_reached = 1'b0;
+    ended_before_move = 1'b0;
+    commit_move_pending = 1'b1;
+    row_move_pending = 1'b1;
+    if (writer_row == old_end[31:5]) begin
+      writer_row = new_stream_start[31:5];
+      row_move_pending = 1'b0;
+    end
+  endfunction
+
   always @(posedge clk) begin
     commit_t commit;
+    bit commit_held;
     if (!rst_n) begin
       commit_queue.delete();
       wr_commit_pos <= '0;
       writer_row = '0;
       out_waiting <= 1'b0;
       quiet_cycles = 0;
-      commit_set_request = 1'b0;
+      commit_move_pending = 1'b0;
+      row_move_pending = 1'b0;
+      ended_before_move = 1'b0;
     end else begin
       if (started && out_waiting) begin
         if (!out_tvalid)
@@ -473,15 +505,19 @@ module fhc_tb;
       out_keep_held <= out_tkeep;
       out_last_held <= out_tlast;
 
-      if (commit_set_request) begin
-        commit_queue.delete();
-        wr_commit_pos <= commit_set_value;
-        writer_row = commit_set_value[31:5];
-        commit_set_request = 1'b0;
+      // commit, or move to the new stream
+      if (commit_move_pending && wr_commit_pos == old_stream_end) begin
+        old_end_reached = 1'b1;
+        wr_commit_pos <= new_stream_start;
+        commit_move_pending = 1'b0;
+        ended_before_move = 1'b0;
       end else begin
-        while (commit_queue.size() > 0 && commit_queue[0].due <= cycle) begin
+        commit_held = 1'b0;
+        while (commit_queue.size() > 0 && commit_queue[0].due <= cycle && !commit_held) begin
           commit = commit_queue.pop_front();
           wr_commit_pos <= commit.value;
+          if (commit_move_pending && commit.value == old_stream_end)
+            commit_held = 1'b1;
         end
       end
     end
@@ -521,9 +557,11 @@ module fhc_tb;
   logic [39:0]     ar_address_held = '0;
   logic [6:0]      ar_id_held = '0;
   bit [31:0]       ar_commit = '0;
+  bit              ar_before_move = 1'b0;
   int unsigned     rready_low_cycles = 0;
-  int unsigned     rready_limit = 64;
+  int unsigned     rready_limit = 4;
   int unsigned     response_wait_max = 0;
+  int unsigned     rready_low_worst = 0;
 
   // A response that a run places against the AR channel: its ID, the cycle
   // in which it is presented, and, while ar_hold is set, the one cycle in
@@ -600,6 +638,9 @@ module fhc_tb;
         fail($sformatf("second read of line %010h while one is outstanding", m_axi_araddr));
     end
     check_line(m_axi_araddr, ar_commit);
+    if (ar_before_move)
+      fail($sformatf("read of line %010h after a restart, with wr_commit_pos at %08h before the writer moved it to %08h",
+                     m_axi_araddr, ar_commit, new_stream_start));
     read.id = m_axi_arid;
     read.address = m_axi_araddr;
     read.due = cycle + read_latency - 1 + ((read_jitter > 0) ? $urandom_range(read_jitter) : 0);
@@ -705,8 +746,10 @@ module fhc_tb;
       // address channel
       if (started && ar_waiting && (!m_axi_arvalid || m_axi_araddr !== ar_address_held || m_axi_arid !== ar_id_held))
         fail("AR request changed or withdrawn before it was accepted");
-      if (m_axi_arvalid && !ar_waiting)
+      if (m_axi_arvalid && !ar_waiting) begin
         ar_commit = wr_commit_pos;
+        ar_before_move = ended_before_move;
+      end
       if (m_axi_arvalid && m_axi_arready) begin
         accept_read();
         fetches_total <= fetches_total + 1;
@@ -746,8 +789,10 @@ module fhc_tb;
         rready_low_cycles++;
         if (rready_low_cycles > response_wait_max)
           response_wait_max = rready_low_cycles;
+        if (rready_low_cycles > rready_low_worst)
+          rready_low_worst = rready_low_cycles;
         if (rready_low_cycles > rready_limit)
-          fail($sformatf("m_axi_rready low for %0d cycles with a response waiting", rready_limit));
+          fail($sformatf("m_axi_rready low for more than %0d cycles with a response waiting", rready_limit));
       end else begin
         rready_low_cycles = 0;
       end
@@ -1091,6 +1136,54 @@ module fhc_tb;
     reg_write(REG_HIST_BASE_HI, {24'd0, base[39:32]});
   endtask
 
+  // A timed CONTROL write: presented in the cycle before a cfg_clk edge,
+  // withdrawn after it, and its response taken later.
+  task automatic control_present(bit [31:0] data);
+    if (!cfg_clken)
+      fail("timed CONTROL write presented away from a cfg_clk edge");
+    if (!(s_axil_awready && s_axil_wready))
+      fail("AXI4-Lite not ready for a timed CONTROL write");
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= REG_CONTROL;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hf;
+    last_write_cycle = cycle;
+  endtask
+
+  task automatic control_withdraw();
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+  endtask
+
+  // bready reaches the port before the coming edge, so a response already
+  // waiting is taken at the next cfg_clk edge
+  task automatic control_response();
+    int guard;
+    s_axil_bready <= 1'b1;
+    guard = 0;
+    while (!(cfg_clken && s_axil_bvalid)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400)
+        fail("no response to a timed CONTROL write");
+    end
+    @(negedge clk);
+    s_axil_bready <= 1'b0;
+  endtask
+
+  // Returns the number of the clk edge that takes the write, the first
+  // cfg_clk edge from edge target on.
+  task automatic control_write_at(longint unsigned target, bit [31:0] data, output longint unsigned effect);
+    while (cycle < target || !cfg_clken)
+      @(negedge clk);
+    control_present(data);
+    effect = cycle;
+    @(negedge clk);
+    control_withdraw();
+    control_response();
+  endtask
+
   // ---------------------------------------------------------------------
   // Stimulus
 
@@ -1215,26 +1308,41 @@ module fhc_tb;
   endtask
 
   // The core loads the configuration at the end of a flush; a restart also
-  // moves the stream, and the writer follows with its commit position.
-  task automatic flush_and_wait(bit restart);
+  // moves the stream. A restart may end only once wr_commit_pos has shown
+  // the old stream's end, which the writer reaches after its usual lag.
+  task automatic wait_flush_end(bit restart, int limit = 4000);
     bit [31:0] status;
+    string name;
     int guard;
+    name = "flush";
+    if (restart)
+      name = "restart";
     guard = 0;
-    reg_write(REG_CONTROL, restart ? CONTROL_RESTART : CONTROL_FLUSH);
     do begin
       reg_read(REG_STATUS, status);
       guard++;
-      if (guard > 4000)
-        fail("flush did not end");
+      if (guard > limit)
+        fail($sformatf("%s did not end in %0d STATUS reads", name, limit));
     end while (status[STATUS_FLUSHING]);
     if (reads.size() != 0)
       fail($sformatf("flush ended with %0d reads outstanding", reads.size()));
     model.set_config(register_base, register_window);
     if (restart) begin
+      if (!old_end_reached)
+        fail($sformatf("restart ended with wr_commit_pos at %08h, before the old stream's end %08h",
+                       wr_commit_pos, old_stream_end));
       model.restart(register_start);
-      commit_set_value = register_start;
-      commit_set_request = 1'b1;
+      ended_before_move = commit_move_pending;
     end
+  endtask
+
+  task automatic flush_and_wait(bit restart);
+    bit [31:0] old_end;
+    old_end = model.position;
+    reg_write(REG_CONTROL, restart ? CONTROL_RESTART : CONTROL_FLUSH);
+    if (restart)
+      writer_restart(old_end, register_start);
+    wait_flush_end(restart);
   endtask
 
   task automatic restart_at(bit [31:0] start);
@@ -1580,6 +1688,47 @@ module fhc_tb;
     expect_errors(3'b000);
   endtask
 
+  // Near matches with no literals, 32 to 128 bytes from 1 byte to 16 KiB
+  // back, after a frame of 16 KiB of literals
+  task automatic test_near_only();
+    int unsigned match_length;
+    longint unsigned first_byte;
+    longint unsigned total;
+    real rate;
+    restart_at(32'h0020_0000);
+    void'(add_sequence(NEAR_LIMIT, 0, 0, 1));
+    wait_idle();
+    first_byte = out_bytes_total;
+    total = 0;
+    for (int n = 0; n < 2000; n++) begin
+      match_length = $urandom_range(128, 32);
+      void'(add_sequence(0, match_length, $urandom_range(NEAR_LIMIT, 1), n == 1999));
+      total += match_length;
+    end
+    measure_window("near_only", first_byte, total, rate);
+    wait_idle();
+    expect_errors(3'b000);
+  endtask
+
+  // sequences of 32 to 64 literal bytes and no match, in one frame
+  task automatic test_literal_only();
+    int unsigned literal_length;
+    longint unsigned first_byte;
+    longint unsigned total;
+    real rate;
+    restart_at(32'h0020_0000);
+    first_byte = out_bytes_total;
+    total = 0;
+    for (int n = 0; n < 3000; n++) begin
+      literal_length = $urandom_range(64, 32);
+      void'(add_sequence(literal_length, 0, 0, n == 2999));
+      total += literal_length;
+    end
+    measure_window("literal_only", first_byte, total, rate);
+    wait_idle();
+    expect_errors(3'b000);
+  endtask
+
   // A frame of 50 bytes leaves a padded row, and a far copy of it later
   // reads the bytes from the rows where the writer put them.
   task automatic short_frame_history();
@@ -1708,7 +1857,27 @@ module fhc_tb;
     far_hit_latency(latency);
     if (latency > 9)
       fail($sformatf("far hit latency %0d cycles, specified at most 9", latency));
+
+    long_far_responses();
     expect_errors(3'b000);
+  endtask
+
+  // Two long far copies, the first over its own output, with every
+  // response 10 to 60 cycles after its read address and in any order. The
+  // copy unit reads one way in most cycles while lines return to it.
+  task automatic long_far_responses();
+    phase("two 200,000-byte far copies with reads answered in 10 to 60 cycles");
+    read_latency = 10;
+    read_jitter = 50;
+    read_shuffle = 1'b1;
+    response_wait_max = 0;
+    void'(add_sequence(0, 200000, NEAR_LIMIT + 1, 1));
+    void'(add_sequence(0, 200000, 32'h0010_0000, 1));
+    wait_idle(100000);
+    phase($sformatf("m_axi_rready low for at most %0d cycles with a response waiting", response_wait_max));
+    read_latency = 300;
+    read_jitter = 0;
+    read_shuffle = 1'b0;
   endtask
 
   // Far sources that the block has not sent when their sequence arrives,
@@ -1736,6 +1905,26 @@ module fhc_tb;
     expect_errors(3'b000);
   endtask
 
+  // The writer commits 300 cycles after each beat. A restart to a position
+  // below the old stream's end, or 2^31 or more above it, is followed by a
+  // far match over its own literals, whose lines held other bytes before the
+  // writer stored them. The block must wait until the writer has moved to
+  // the new range and passed them.
+  task automatic restart_away(bit [31:0] start);
+    sequence_record_t record;
+    phase($sformatf("restart from 0x9c40 to %08h with the writer 300 cycles behind", start));
+    core_reset();
+    commit_lag = 300;
+    reg_write(REG_START_POS, start);
+    record = add_sequence(40000, 0, 0, 1);
+    wait_accepted(record.index);
+    flush_and_wait(1'b1);
+    phase($sformatf("restart ended, wr_commit_pos at %08h", wr_commit_pos));
+    void'(add_sequence(20000, 500, 17000, 1));
+    wait_idle(20000);
+    commit_lag = 0;
+  endtask
+
   // matches that read their own output, with the writer's commit lagging
   task automatic test_commit();
     bit [31:0] commit_waits;
@@ -1755,6 +1944,10 @@ module fhc_tb;
     $display("FIGURE lagging_commit_waits %0d", commit_waits);
     if (commit_waits == 0)
       fail("COMMIT_WAITS is 0 although fetches had to wait for wr_commit_pos");
+    expect_errors(3'b000);
+
+    restart_away(32'hffff_9c40);
+    restart_away(32'h9000_9c40);
     expect_errors(3'b000);
   endtask
 
@@ -1978,6 +2171,69 @@ module fhc_tb;
     expect_errors(3'b000);
 
     cfg_reset_in_access();
+
+    default_ports();
+    reg_write(REG_START_POS, 32'h0000_4000);
+    for (int low_edges = 2; low_edges >= 0; low_edges--) begin
+      control_at_release(CONTROL_RESTART, low_edges);
+      control_at_release(CONTROL_FLUSH, low_edges);
+    end
+    expect_errors(3'b000);
+  endtask
+
+  // A CONTROL write taken low_edges edges before the first edge that
+  // samples rst_n high. At the last two edges that sample it low the write
+  // is ignored; at the first that samples it high it acts.
+  task automatic control_at_release(bit [31:0] request, int low_edges);
+    string edges [3];
+    string name;
+    edges = '{"at the first edge that samples rst_n high", "at the last edge that samples rst_n low",
+              "two edges before the end of rst_n"};
+    name = "FLUSH";
+    if (request == CONTROL_RESTART)
+      name = "RESTART";
+    name = {name, " taken ", edges[low_edges]};
+    phase(name);
+    core_reset_assert();
+    tick(4);
+    if (low_edges > 0)
+      void'(add_sequence(40, 64, 30, 1));
+    while (!cfg_clken)
+      @(negedge clk);
+    control_present(request);
+    if (low_edges == 0)
+      rst_n <= 1'b1;
+    @(negedge clk);
+    control_withdraw();
+    if (low_edges > 0) begin
+      tick(low_edges - 1);
+      rst_n <= 1'b1;
+      @(negedge clk);
+    end
+
+    // first cycle after the reset
+    if (!seq_ready)
+      fail($sformatf("seq_ready low in the first cycle after rst_n, %s", name));
+    if (low_edges > 0 && !(seq_valid && seq_ready))
+      fail($sformatf("no sequence accepted in the first cycle after rst_n, %s", name));
+    control_response();
+
+    if (low_edges > 0) begin
+      wait_idle();
+      wait_not_busy();
+      reg_expect(REG_STATUS, 32'd0, {"STATUS after ", name});
+      check_counters({"after ", name}, 1'b0);
+    end else begin
+      if (request == CONTROL_RESTART)
+        writer_restart(model.position, register_start);
+      wait_flush_end(request == CONTROL_RESTART, 200);
+      reg_expect(REG_POSITION, model.position, {"POSITION after ", name});
+      void'(add_sequence(2048, 0, 0, 0));
+      void'(add_sequence(0, 64, 20000, 0));
+      void'(add_sequence(10, 50, 30, 1));
+      wait_idle();
+      check_counters({"after traffic following ", name}, 1'b0);
+    end
   endtask
 
   // The master faces the block with cfg_rst_n as its own reset, so it drops
@@ -2924,21 +3180,68 @@ module fhc_tb;
     reg_write(REG_START_POS, 32'h2000_0040);
     reg_write(REG_CONTROL, CONTROL_FLUSH);
     reg_write(REG_CONTROL, CONTROL_RESTART);
-    guard = 0;
-    do begin
-      reg_read(REG_STATUS, status);
-      guard++;
-      if (guard > 4000)
-        fail("merged flush did not end");
-    end while (status[STATUS_FLUSHING]);
-    model.set_config(register_base, register_window);
-    model.restart(register_start);
-    commit_set_value = register_start;
-    commit_set_request = 1'b1;
+    writer_restart(model.position, register_start);
+    wait_flush_end(1'b1);
     reg_expect(REG_POSITION, 32'h2000_0040, "POSITION after a RESTART merged into a flush");
     void'(add_sequence(50, 30, 40, 1));
     wait_idle();
     reg_expect(REG_POSITION, model.position, "POSITION after a frame");
+
+    restart_after_empty_close();
+  endtask
+
+  // A frame closed by two empty sequences right after a literal run, and a
+  // RESTART one to seven cycles after the last of them, while the run is
+  // still being copied. After a frame of near copies a FLUSH must end, and
+  // the block must go idle and take the next frame.
+  task automatic restart_after_empty_close();
+    sequence_record_t record;
+    longint unsigned effect;
+    bit [31:0] old_end;
+    for (int trial = 0; trial < 8; trial++) begin
+      core_reset();
+      void'(add_sequence(20000, 0, 0, 1));
+      wait_idle();
+      reg_write(REG_START_POS, 32'h000f_ab60);
+
+      // the sequences are let go on either phase of cfg_clken, so that the
+      // write can land an odd or an even number of cycles after them
+      sequence_hold = 1'b1;
+      accept_log = 1'b1;
+      accept_cycles.delete();
+      void'(add_sequence(459, 0, 0, 0));
+      void'(add_sequence(0, 0, 0, 0));
+      record = add_sequence(0, 0, 0, 1);
+      tick(20);
+      while (cfg_clken != trial[0])
+        @(negedge clk);
+      sequence_hold = 1'b0;
+      wait_accepted(record.index);
+      accept_log = 1'b0;
+      old_end = model.position;
+      control_write_at(last_accept_cycle + 1 + trial / 2, CONTROL_RESTART, effect);
+      writer_restart(old_end, register_start);
+      phase($sformatf("frame closed by empty sequences accepted at cycles %0d, %0d and %0d, RESTART taken at cycle %0d",
+                      accept_cycles[0], accept_cycles[1], accept_cycles[2], effect));
+      wait_flush_end(1'b1, 300);
+
+      // six near copies
+      void'(add_sequence(64, 40, 64, 0));
+      void'(add_sequence(0, 32, 17, 0));
+      void'(add_sequence(0, 100, 100, 0));
+      void'(add_sequence(0, 48, 1, 0));
+      void'(add_sequence(0, 64, 200, 0));
+      void'(add_sequence(0, 33, 31, 1));
+      wait_idle();
+
+      reg_write(REG_CONTROL, CONTROL_FLUSH);
+      wait_flush_end(1'b0, 300);
+      void'(add_sequence(40, 60, 20, 1));
+      wait_idle(2000);
+      wait_not_busy();
+      check_counters("after a flush that followed a restart", 1'b0);
+    end
+    expect_errors(3'b000);
   endtask
 
   // Each scan pipeline case starts from a core reset with 40,000 literal
@@ -3324,7 +3627,7 @@ module fhc_tb;
     foreach (pinned[i])
       if (reads_of(pinned[i]) != pinned_reads[i] + 1 || find_read(pinned[i]) >= 0)
         fail($sformatf("line %010h of set 1 not read and returned once", pinned[i]));
-    if (response_wait_max > 4)
+    if (response_wait_max > rready_limit)
       fail($sformatf("a response waited %0d cycles for m_axi_rready while the head's line was held back", response_wait_max));
     phase($sformatf("responses waited at most %0d cycles; the fifth line of set 1 was read %0d times",
                     response_wait_max, reads_of(fifth_address) - fifth_reads));
@@ -3609,6 +3912,8 @@ module fhc_tb;
       "workload":     test_workload();
       "far_copies":   test_far_copies();
       "far_spread":   test_far_spread();
+      "near_only":    test_near_only();
+      "literal_only": test_literal_only();
       "commit":       test_commit();
       "crossing":     test_crossing();
       "resets":       test_resets();
@@ -3623,6 +3928,7 @@ module fhc_tb;
     endcase
 
     wait_idle();
+    $display("FIGURE rready_low_cycles %0d", rready_low_worst);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
