@@ -454,9 +454,7 @@ module fhc_tb;
     end
   endfunction
 
-  // Called once the RESTART write has been answered, with the position
-  // after the old stream's last beat. A writer that moved before the block
-  // had taken the RESTART would leave it waiting for the old end.
+  // called once the RESTART write has been answered
   function automatic void writer_restart(bit [31:0] old_end, bit [31:0] start);
     old_stream_end = old_end;
     new_stream_start = {start[31:5], 5'd0};
