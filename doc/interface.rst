@@ -215,8 +215,13 @@ carry the same address. A response with ``rresp`` other than OKAY, or with
 ``rlast`` low, sets ``ERR_READ`` and its data is used as returned. A response
 whose ID has no read outstanding sets ``ERR_READ`` and is dropped.
 
-``m_axi_rready`` may be low while the block's fill buffer is full; it is never
-held low for longer than the line cache needs to write the buffered lines.
+``m_axi_rready`` may be low while both of the block's response buffers are
+full. While ``m_axi_rvalid`` is high it is low for at most 4 cycles in a row,
+because each buffered line waits at most one cycle for each of its two rows
+to be written into the line cache. One case can hold it longer: a line that
+the reorder head needs and whose set is pinned full waits until the copy
+unit has finished the far pieces before the head, which ``out_tready`` can
+stretch.
 
 AXI4-Lite registers (south)
 ---------------------------
@@ -345,7 +350,14 @@ at most 9 for a near copy and for a far copy whose lines are in the line
 cache, including a copy that needs two rows of one cache way for its first
 beat.
 
-Sustained output is 32 bytes a cycle for sequences of 32 to 64 literal bytes
-followed by a near match of 32 to 128 bytes, and at least 8 bytes a cycle for
-48-byte far matches with no literals at random offsets from 16 KiB + 1 to
-1 MiB, with a 300-cycle read latency and one read address accepted a cycle.
+The block is built with a reorder window of 64 descriptors (``ROB_DEPTH``
+64), and the figures below are for that depth. Sustained output is 32 bytes
+a cycle for sequences of 32 to 64 literal bytes followed by a near match of
+32 to 128 bytes, and at least 8 bytes a cycle for 48-byte far matches with no
+literals at random offsets from 16 KiB + 1 to 1 MiB, with a 300-cycle read
+latency and one read address accepted a cycle. Other streams of literals and
+near copies are slower, at 64 and at 128 alike: near matches of 32 to 128
+bytes with no literals give about 23 bytes a cycle, and sequences of 32 to
+64 literal bytes with no match about 19.5 bytes a cycle. The far rate falls
+to about 3 bytes a cycle when the reads return 200 to 400 cycles after their
+request (2.95 to 4.16 at 64, and 2.62 to 2.74 at 96 and 128).
