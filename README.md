@@ -141,24 +141,35 @@ signoff-9:
   standard cells with the tree, repair and hold cells; the synthesized
   count (92,265) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
-  (9.15 B/cycle), but falls to 3.50 B/cycle with reads due 200 to 400
-  cycles after their request (bench test `far_spread`, seed 1, `make
-  bench-far-spread`; 2.85 to 3.71 with seeds 2 to 4), where 2,343 line
-  reads fetch 1,927 distinct lines ([doc/plan.rst](doc/plan.rst), "Line
-  table and line states"). While the head waits, lines dropped for want of
-  a way are read again in the background and can be dropped again, which
-  wastes read bandwidth. The test runs by name, outside the twelve bench
-  runs that the sign-off allows.
+  (9.15 B/cycle at `ROB_DEPTH` 64), but falls to 2.95 to 4.16 B/cycle with
+  reads due 200 to 400 cycles after their request (bench test `far_spread`,
+  seeds 1 to 4, `make bench-far-spread` for seed 1), where 2,365 line reads
+  fetch 1,927 distinct lines for seed 1, and to 2.62 to 2.74 B/cycle at
+  `ROB_DEPTH` 96 and 128, where a deeper window pins more lines and more
+  are dropped and read again ([runs/far-spread-2.rst](runs/far-spread-2.rst);
+  [doc/plan.rst](doc/plan.rst), "Line table and line states"). The test
+  runs by name, outside the twelve bench runs that the sign-off allows.
+- The near throughput of 32 B/cycle holds only while literal runs and near
+  matches alternate. Near matches of 32 to 128 bytes with no literals give
+  23.11 B/cycle, and literal-only sequences of 32 to 64 bytes 19.48 B/cycle,
+  at `ROB_DEPTH` 64 and 128 (bench tests `near_only` and `literal_only`,
+  run by name).
 - The scan stops looking up with five line-table entries free, where the
   plan states three.
-- The bench's `m_axi_rready` check uses four cycles as its bound, which the
-  specification does not give as a number.
+- The interface bounds `m_axi_rready` low with a response waiting at 4
+  cycles, and every bench run is held to it (worst 3 cycles over all runs
+  and five seeds at `ROB_DEPTH` 64). The bound rests on the line cache's
+  one-cycle wait for each row and on these runs, not on a proof, and the
+  interface names one case that can exceed it: a line that the reorder
+  head needs and whose set is pinned full waits for the copy unit's far
+  pieces, which `out_tready` can stretch. A scratch build at `ROB_DEPTH`
+  128, which is not laid out, reached 5 cycles in the `scan_hazards` case
+  with two sets pinned full behind a waiting head; whether that was such a
+  wait was not traced.
 - The top level cannot reach the thermal and process monitor inside the
   keep-out except over the block's own M5 to M7 signal layers, which have
   no reserved corridor ([doc/integration.rst](doc/integration.rst)).
-- Flow weaknesses: the shift-mode constraints leave the flops behind clock
-  gates untimed (the ASAP7 gate's arc is disabled with `scan_en` at 1);
-  the global-route parasitics read setup about 50 ps better than the
+- Flow weaknesses: the global-route parasitics read setup about 50 ps better than the
   extraction; the detailed route's M3 marker under core strap pairs (L17)
   did not recur in signoff-8 or signoff-9 but its cause is not fixed; the
   routing stage's incremental repair can stop on GRT-0183 (L19); and the
@@ -198,6 +209,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | The Murphi models of the line-state protocol and the scan pipeline (outside CI) |
 | `make check-scan check-xprop check-vt check-floorplan-final` | The project's own checks: scan shift through all chains, four-state reset simulation, Vt mix, floorplan targets on the final database |
 | `make check-faults` | Each own check on a deliberately broken input, where it must fail |
+| `make supply-points` | The static drop check's supply points from the grid database, in the form of the `[power]` sources of `signoff/fhc.toml` |
 | `make bench-far-spread` | The bench's `far_spread` test (far stream with reads due 200 to 400 cycles after their request) on the bench that the sign-off builds |
 | `make clock-report` | Clock arrival at the registers after the tree, at SS, TT and FF |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
