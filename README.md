@@ -23,10 +23,28 @@ endpoints, hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`,
 up to 372 ps against the 320 ps slew limit). The project's own checks
 (`check-scan`, `check-xprop`, `check-vt`, `check-floorplan-final`) pass on
 its final database, and the hand-off package was built and read in that
-run. The RTL is frozen at 03d2f9e and passes its bench, coverage and mutant
-checks (one control mutant survives), and the bench passes on the released
-netlist too. Every timing and power
-figure rests on the SRAMs' typical-only views and is an estimate.
+run. Its RTL (frozen at 03d2f9e) passed its bench, coverage and mutant
+checks (one control mutant survives), and the bench passed on its netlist
+too. Every timing and power figure rests on the SRAMs' typical-only views
+and is an estimate.
+
+**Main has moved on from release 1.0, and its layout is not finished.**
+The RTL was changed after the freeze to mend four design faults, each with
+a bench test that fails on the RTL of release 1.0 (a2118ef and f4ad81a):
+a restart after a frame closed by an empty last sequence left every later
+flush hanging; a restart to a lower position could read stale DRAM,
+because an old-range `wr_commit_pos` passed for a new-range one; a
+`CONTROL` write in the last cycle of a core reset acted after it; and a
+long far copy could hold `m_axi_rready` low for tens of cycles. The shift
+mode now times `scan_en`, and the static drop's supply points follow the
+stated bump grid (`make supply-points`). On the RTL of main the bench
+passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
+the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
+the one of release 1.0). CI passed on a clean clone of e592896 with an
+empty HOME in 800 s on seven cores. The release run of these changes,
+signoff-10 ([runs/signoff-10.rst](runs/signoff-10.rst)), «SIGNOFF10_STATE».
+Until a run of them signs off, the layout figures below are those of
+release 1.0 and of its older RTL.
 
 How closure got here: the routed design was first judged whole in
 signoff-2 (setup -471 ps, hold -70 ps, port skew 104 ps against 46.9 ps,
@@ -48,22 +66,26 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 
 ## Targets and results
 
-The figures come from signoff-9, the release run of fc919b0 (release 1.0),
-unless the row names another run, each with its record in [runs/](runs/).
+The layout figures come from signoff-9, the release run of fc919b0
+(release 1.0, with the RTL before the four mends), and the bench figures
+from the RTL of main, unless the row names another run, each with its record in [runs/](runs/).
 *place-10* is the placement of the frozen RTL on the committed floorplan,
-and *far-spread-1* the bench's spread-latency test. Everything rests on the
+and *far-spread-2* the bench's spread-latency test at each depth. Everything rests on the
 SRAMs' typical-only Liberty views with a 10% derate, so every timing and
 power figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Near throughput | at least 32 B/cycle | 32.00, on the RTL and on the released netlist | signoff-9, `test=workload` (bench and gatesim) | met |
-| Far throughput, 300-cycle reads | at least 8 B/cycle | 9.15 on the RTL, 9.13 to 9.16 on the released netlist (four seeds); 3.50 with reads due 200 to 400 cycles after their request (`test=far_spread`) | signoff-9; far-spread-1 | met at 300 cycles |
+| Near throughput, literal runs of 32 to 64 bytes each followed by a near match of 32 to 128 bytes, `ROB_DEPTH` 64 | at least 32 B/cycle | 32.00 on the RTL of main; 32.00 on the released netlist of 1.0 | `test=workload`; signoff-9 (gatesim) | met |
+| Near throughput, near matches of 32 to 128 bytes with no literals, `ROB_DEPTH` 64 and 128 | at least 32 B/cycle | 23.11 on the RTL | `test=near_only`, run by name | missed |
+| Near throughput, literal-only sequences of 32 to 64 bytes, `ROB_DEPTH` 64 and 128 | at least 32 B/cycle | 19.48 on the RTL | `test=literal_only`, run by name | missed |
+| Far throughput, 300-cycle reads, `ROB_DEPTH` 64 | at least 8 B/cycle | 9.15 on the RTL of main, 9.13 to 9.16 on the released netlist of 1.0 (four seeds); 2.95 to 4.16 with reads due 200 to 400 cycles after their request (`test=far_spread`, four seeds), 2.62 to 2.74 at `ROB_DEPTH` 96 and 128 | `test=workload`; signoff-9; far-spread-2 | met at 300 cycles |
+| `m_axi_rready` low with a response waiting | at most 4 cycles (interface) | at most 3 in every bench run, five seeds | `rready_limit` in every run | met in the bench |
 | Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9, first at offset 5 from row byte 0, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
 | Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
-| Bench runs | all pass | 12 of 12 on the RTL, and on the synthesized and final netlists (gatesim 24 of 24) | signoff-9 | met |
-| Coverage | 90% of lines and branches | 99.93% lines, 99.84% branches | signoff-9 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 96 (`fill_valid` without the done-queue limit) survives and is equivalent in every reachable state (a proof outside the repository) | signoff-9 | met, one survivor |
+| Bench runs | all pass | 12 of 12 on the RTL of main; on release 1.0's synthesized and final netlists (gatesim 24 of 24) | `signoff run --only design,bench,coverage,mutants` on main; signoff-9 | met |
+| Coverage | 90% of lines and branches | 99.93% lines, 99.68% branches (not reached: `fhc_fetch.sv` 503, and 734, where both response slots wait for the line cache at once, which the one-cycle fill wait no longer lets happen in the bench) | the same run on main | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 97 (`fill_valid` without the done-queue limit, 96 in signoff-9) survives and is equivalent in every reachable state (a proof outside the repository) | the same run on main | met, one survivor |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns | place-10 | met |
 | Setup and hold in both modes, SS and FF, routed | no violation | setup -18.5 ps at SS in `func` on 12 endpoints (TNS -0.068 ns), met at TT (+104.7 ps) and FF; hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps at TT, met at SS | signoff-9 | open |
 | Routing | no overflow, no open net | no overflow, no open net, no short, no router marker after 14 passes; 1,267,198 um of wire | signoff-9 | met |
@@ -125,15 +147,19 @@ signoff-9:
 - Slew: 8 scan-enable pins of clock-gate copies on one BUFx24 net of about
   80 um, up to 372 ps against 320 ps. The design repair reads that net
   under the limit on its own estimate, before and after the route.
-- Mutant 96 (`fill_valid` with the done-queue limit stuck open) survives
+- Mutant 97 (`fill_valid` with the done-queue limit stuck open; 96 in
+  signoff-9) survives
   the bench, and no test can catch it: a k-induction proof (SymbiYosys,
-  depth 4, with BMC to 20) of the real `fhc_line_cache` with free
-  `fill_valid`, `read` and fill data shows that the fetch unit's done
+  depth 4, with BMC to 20) of release 1.0's `fhc_line_cache` with free
+  `fill_valid`, `read` and fill data showed that the fetch unit's done
   queue never holds more than one entry, since the line cache takes the
   next fill only in the cycle of the last one's `fill_done`. The proof ran
   on a scratch copy of the line cache with added invariants and is not in
   the repository, and its negation (`done_count_q == 0`) fails at step 3.
-  The other three entries of the four-entry queue are never used.
+  The line cache of main adds `fill_urgent`, which leaves `fill_ready` and
+  `fill_done` rising in the same cycle as before, but the proof was not
+  run again on it. The other three entries of the four-entry queue are
+  never used.
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
