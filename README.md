@@ -107,9 +107,10 @@ power figure is an estimate.
 ## What is closed and what is open
 
 Closed: the specification and the review tables, the Murphi models of the
-line-state protocol and the scan pipeline (`make model`), the complete RTL,
-frozen at 03d2f9e with the outline derived from it, the bench with its
-reference model and directed tests for every review finding, coverage and
+line-state protocol and the scan pipeline (`make model`), the complete RTL
+(frozen at 03d2f9e with the outline derived from it, and mended at
+a2118ef and f4ad81a), the bench with its reference model and directed
+tests for every review finding and for each of the four mends, coverage and
 mutants above their bars, constraints for both modes, and the flow through
 detailed routing, GDS and the hand-off package. The release run of fc919b0
 (signoff-9) passes 26 sign-off checks, among them routing, grid, static
@@ -117,10 +118,12 @@ drop, clocks, DRC and LVS, and every own check. Every flow stage has a
 script and a make target, and the review of the routed design
 ([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
-fc919b0 with an empty HOME in 715 s on seven cores (`CPUS=8-14
-THREADS=7`, beside the release run).
+e592896 with an empty HOME in 800 s on seven cores (`CPUS=8-14
+THREADS=7`, beside the layout run).
 
-Open, in order of work. `slack` and `electrical` have each been missed by
+Open, in order of work. First, the layout and sign-off of main's RTL and
+constraints (signoff-10, «SIGNOFF10_SHORT»). Then `slack` and `electrical`,
+which have each been missed by
 more than three release runs with different fixes (signoff-4 to signoff-9),
 so they stay in `signoff/pending` with their best figures, those of
 signoff-9:
