@@ -137,26 +137,30 @@ to the M9 straps only. These figures are read from signoff-9's database
 
 The static drop figure assumes that the die's bumps feed the straps in a
 fixed pattern, with bumps on a 50 um grid for each rail, VSS offset from VDD
-by 25 um in both directions, and 16 um pads. Each bump lands on the M9 strap
-of its net nearest to it and feeds it at three points 6 um apart under its
-pad, which gives 24 bumps and 72 points for each rail. ``supply_points.txt``
-lists the points.
+by 25 um in both directions, and 16 um pads. The grid is centred on the die,
+with the first VDD bump at (5.06, 7.54) um, which gives six columns and four
+rows of bumps for each rail. Each bump lands on the M9 strap of its net
+nearest to its centre and feeds it at three points 6 um apart under its
+pad, clipped to the strap's end, which gives 72 points for each rail.
+``make supply-points`` derives them from the grid database, the sign-off
+configuration holds them, and ``supply_points.txt`` lists them.
 
 ====  ============================================  ========================================================
 Rail  Feed points across the block (x, um)          Feed points along each strap (y, um)
 ====  ============================================  ========================================================
-VDD   6.16, 49.36, 114.16, 157.36, 200.56, 265.36   2.4, 7.8, 13.8; 51.8, 57.8, 63.8; 101.8, 107.8, 113.8;
-                                                    151.8, 157.8, 163.8
-VSS   25.76, 90.56, 133.76, 176.96, 220.16, 263.36  26.8, 32.8, 38.8; 76.8, 82.8, 88.8; 126.8, 132.8, 138.8;
-                                                    176.8, 182.8, 187.8
+VDD   6.66, 57.06, 107.46, 157.86, 208.26, 251.46   2.25, 7.54, 13.54; 51.54, 57.54, 63.54; 101.54, 107.54,
+                                                    113.54; 151.54, 157.54, 163.54
+VSS   32.46, 82.86, 133.26, 183.66, 226.86, 277.26  26.54, 32.54, 38.54; 76.54, 82.54, 88.54; 126.54, 132.54,
+                                                    138.54; 176.54, 182.54, 187.83
 ====  ============================================  ========================================================
 
-With these sources and the testbench's sustained workload (117.6 mW at the
-typical corner, 0.70 V, so about 168 mA a rail), signoff-9 measured a static
-drop of 2.20% (15.4 mV) on VDD at the tag macro ``u_tags_high`` (63.0,
-171.9 um), in the top of the block above the last VDD bump row, and 2.37%
-(16.6 mV) on VSS at the tree buffer ``clkbuf_6_6_0_clk`` (47.1, 103.1 um).
-The limit is 3% on each rail, and both pass. signoff-2's database, with its
+The drop has not yet been measured on these points. signoff-9 measured it
+on an earlier set of points, six columns a rail that did not follow one
+50 um grid, with the testbench's sustained workload (117.6 mW at the typical
+corner, 0.70 V, so about 168 mA a rail): 2.20% (15.4 mV) on VDD at the tag
+macro ``u_tags_high`` (63.0, 171.9 um), above the last VDD bump row, and
+2.37% (16.6 mV) on VSS at the tree buffer ``clkbuf_6_6_0_clk`` (47.1,
+103.1 um). The limit is 3% on each rail. signoff-2's database, with its
 sparser grid, dropped 3.60% and 3.55%.
 
 The 3% is the block's own share of the die's drop. It is counted from ideal

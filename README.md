@@ -98,7 +98,7 @@ power figure is an estimate.
 | Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-9 | met |
 | Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 42.9 ps (SS), 32.4 ps (TT) and 26.6 ps (FF) of the mean; clock slew 42.5 ps at TT | signoff-9 | met |
 | Slew and capacitance | Liberty and 320 ps | 8 pins over at every corner and mode, the scan-enable pins of eight of the clock-gate copies `_145966__copy_11` to `_19` (up to 372 ps at FF); no capacitance miss | signoff-9 | open |
-| Static IR drop | at most 3% per rail | VDD 2.20% (15.4 mV), VSS 2.37% (16.6 mV) | signoff-9 | met |
+| Static IR drop | at most 3% per rail | VDD 2.20% (15.4 mV), VSS 2.37% (16.6 mV), on feed points that did not follow one bump grid; not yet measured on the grid's points that the configuration now holds | signoff-9 | met on the old points, open on the new |
 | Power, typical corner, workload | (reported) | 117.6 mW, 89.3 mW of it in the SRAMs | signoff-9 | estimate |
 | Control outputs known after reset | no X | pass | signoff-9's synthesized netlist, `make check-xprop` | met |
 | Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-9 | met |
