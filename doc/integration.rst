@@ -20,6 +20,11 @@ source, and the table under Figures collects them, so that a later release
 can replace them in one place. Where signoff-2, the sign-off of an older
 database, differs, the text says so.
 
+The rules in these notes are those of the current RTL and constraints,
+which mend four faults of release 1.0 and time ``scan_en`` in shift mode.
+Their layout has not been signed off yet, so every layout figure here is
+still that of release 1.0.
+
 The package
 -----------
 
