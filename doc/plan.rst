@@ -200,11 +200,13 @@ set pinned full, are dropped and are read again while the ROB head waits. A
 tighter entry credit at S1, or letting a returning line take the way of a
 younger descriptor's line, gave at most 5.0 B/cycle in the spread case (the
 credit at the cost of 6.7 B/cycle in order), so neither was kept. On the
-full block the bench's ``far_spread`` test (``make bench-far-spread``: the
-workload's far stream of 1,200 48-byte matches with reads due 200 to 400
-cycles after their request) gives 3.50 B/cycle, where 2,343 line reads
-fetch 1,927 distinct lines; with seeds 2 to 4 it gave 2.85 to 3.71 B/cycle.
-The workload's fixed 300-cycle latency gives 9.15 B/cycle.
+full block at ``ROB_DEPTH`` 64 the bench's ``far_spread`` test (``make
+bench-far-spread``: the workload's far stream of 1,200 48-byte matches with
+reads due 200 to 400 cycles after their request) gives 2.95 to 4.16 B/cycle
+over seeds 1 to 4, where 2,365 line reads fetch 1,927 distinct lines for
+seed 1. At 96 and 128 it gives 2.62 to 2.74 B/cycle, because the deeper
+window pins more lines and more are dropped and read again. The workload's
+fixed 300-cycle latency gives 9.15 B/cycle at 64.
 
 Entry fields
   Far descriptors are numbered as they leave S3, and the copy unit releases
@@ -284,8 +286,9 @@ Tag port sharing
   waiting in the cycle before. Without that, a run of returning lines holds
   the port in every cycle and the scan stops; a unit simulation of the far
   workload with a fixed 300-cycle latency gave 6.3 B/cycle, and 9.2 B/cycle
-  with the yield. A fill waits at most that one cycle, so ``m_axi_rready``
-  stays low no longer than the fills need.
+  with the yield. A fill waits at most that one cycle for the tag port and
+  one cycle for each row's line-cache port, so ``m_axi_rready`` stays low no
+  longer than the fills need.
 
 Scan pipeline
 -------------
@@ -574,7 +577,11 @@ turns into the segment's bytes at their place in the output row.
   offsets" below).
 * Far source rows come from the line cache: four 64x256 macros, one a way,
   each line in two rows. Rows of two different ways are read in one cycle;
-  two rows of one way take two.
+  two rows of one way take two. A copy read wins a way's port over a fill
+  row, but a fill row that lost the port in one cycle raises
+  ``fill_urgent``, and the copy unit plans nothing in the next cycle, so
+  each fill row waits at most one cycle and a long far copy cannot hold
+  ``m_axi_rready`` low.
 * Literal bytes come from the literal staging ring (``fhc_lit_stage``): 128
   rows of 32 bytes in four two-port 128x64 macros, written with one beat and
   read by one row a cycle. A 64-byte window of two rows feeds the literal

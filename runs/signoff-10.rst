@@ -1,0 +1,37 @@
+signoff-10: the layout run of the four mends (f4ad81a)
+======================================================
+
+A clean clone of f4ad81a in its own folder, with the specification's lock
+beside it, and ``make finish views THREADS=8 CPUS=0-7``, started at 19:08,
+nothing else on cores 0 to 7. The commit holds the RTL mends of a2118ef and
+f4ad81a, the shift mode's timing of ``scan_en`` and the supply points of the
+stated bump grid; the flow scripts are those of release 1.0. The sign-off
+itself (``make signoff``) was to follow on the same build after a
+fast-forward to the commit that records the run, which changes only the
+bench and documents.
+
+=======================  ==========  ========  ==============================================
+Stage                    Time (s)    Peak      Result
+=======================  ==========  ========  ==============================================
+Synthesis                109         0.5 GB    92,475 cells (92,265 in signoff-9); ROB 9,754
+Floorplan, scan, grid    60          0.9 GB
+Placement                1,058       2.8 GB    -3.20 ps, TNS -0.009 ns (flow's constraints)
+Tree                     1,487       3.0 GB    -11.91 ps, TNS -0.165 ns at SS
+Routing stage            3,204       4.4 GB    -41.25 ps, TNS -4.13 ns (signoff-9: -29.44 ps,
+                                               -1.82 ns)
+Detailed route           «DR»
+=======================  ==========  ========  ==============================================
+
+The early sign-off on the global placement (``signoff run --early``) passed
+its five checks: lock, placement (taps), exceptions, constrained and sdc,
+with 94,220 timed endpoints and one exception.
+
+The routing stage ends 11.8 ps worse than signoff-9's. Its worst path runs
+from the near history's ``even_row_q[9]`` through the row compare of the
+write-to-read forward (an XNOR and two AND5 gates) and a chain of five
+placement buffers with fan-outs of 4 to 24 to ``u_copy.source_even[110]``.
+The next worst (-29.7 ps) starts at the ``out_tready`` port, and a path
+through the copy unit's plan stage (-28.6 ps) ends at ``row[1]``. Why the
+mended RTL places these paths worse than release 1.0 was not traced.
+
+«STATE»
