@@ -7,78 +7,79 @@ flops, clock gates, 5% OCV, 10% on the macros, 28 ps uncertainty), ideal
 clocks and placement parasitics. Hold, overflow and DRC are not reached
 before the clock tree and routing.
 
-=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
-Run        Commit of the RTL       Stage reached                    WNS (ps)  TNS (ns)  Hold     Overflow  DRC  Cells    Area (um2)
-=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
-place-1    272bec2 (ROB_DEPTH 96)  placement, repair stopped        -1626     -4102     not run  not run   n/a  91,656   25,632
-place-2    d6a11cc (ROB_DEPTH 64)  detailed placement               -374      -949      not run  not run   n/a  101,182  28,492
-place-3    d6a11cc (ROB_DEPTH 64)  detailed placement               -115      -205      not run  not run   n/a  106,258  28,492
-place-4    b78d2e6 (ROB_DEPTH 64)  detailed placement, SLVT swap    -52.8     -3.6      not run  not run   n/a  106,508  28,732
-place-5    0083182 (ROB_DEPTH 64)  detailed placement               -7.6      -0.008    not run  not run   n/a  102,311  28,354
-place-6    473fb70 (ROB_DEPTH 64)  detailed placement               -0.09     -0.0001   not run  not run   n/a  102,125  28,348
-place-7    03d2f9e (ROB_DEPTH 64)  detailed placement               -7.47     -0.026    not run  not run   n/a  104,329  28,577
-place-8    03d2f9e (ROB_DEPTH 64)  global route, cache columns R0   -7.94     -0.021    not run  33,004    n/a  104,374  28,547
-cts-1      b78d2e6 (ROB_DEPTH 64)  clock tree, stopped              -337      -215      -692     not run   n/a  n/a      n/a
-cts-2      b78d2e6 (ROB_DEPTH 64)  clock tree, stopped in repair    -234      -211      -365     not run   n/a  n/a      n/a
-cts-3      b78d2e6 (ROB_DEPTH 64)  clock tree, script failed        n/a       n/a       n/a      not run   n/a  n/a      n/a
-cts-4      b78d2e6 (ROB_DEPTH 64)  repair, legalization failed      -201      n/a       -73      not run   n/a  n/a      n/a
-cts-5      0083182 (ROB_DEPTH 64)  clock tree and repair            -344      -119      -242     not run   n/a  127,199  30,639
-route-1    0083182 (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      216,203   n/a  127,199  30,639
-cts-6      473fb70 (ROB_DEPTH 64)  clock tree and repair            -33.8     -0.75     +0.4     not run   n/a  110,183  n/a
-route-2    473fb70 (ROB_DEPTH 64)  short global route of cts-6      -171      -200      n/a      21,869    n/a  110,183  n/a
-floor-1    03d2f9e (ROB_DEPTH 64)  eight floorplans, global route   n/a       n/a       not run  1,404     n/a  n/a      n/a
-place-9    03d2f9e (ROB_DEPTH 64)  detailed placement               -3.94     -0.021    not run  2,621     n/a  102,994  28,478
-cts-7      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -13.9     -0.45     +2.9     not run   n/a  110,967  29,824
-route-3    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -392      -148      n/a      0         n/a  n/a      29,874
-place-10   03d2f9e (ROB_DEPTH 64)  detailed placement, 19-row band  -2.76     -0.006    not run  not run   n/a  102,565  28,444
-cts-8      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -18.8     -0.12     +2.2     not run   n/a  110,837  29,829
-route-4    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -482      n/a      0         n/a  n/a      n/a
-route-5    03d2f9e (ROB_DEPTH 64)  detailed route of route-4        -471      -476      -112.9   0         2    n/a      29,878
-eco-1      03d2f9e (ROB_DEPTH 64)  ECO, stopped in its reroute      -234      n/a       +5.0     n/a       n/a  n/a      n/a
-place-11   03d2f9e (ROB_DEPTH 64)  detailed placement, R pins       +0.38     0.000     not run  not run   n/a  103,187  28,498
-cts-9      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -124.5    -1.02     +2.6     not run   n/a  111,319  29,860
-route-6    03d2f9e (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      13        n/a  n/a      n/a
-cts-10     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -17.1     -0.40     +1.9     not run   n/a  110,766  29,804
-route-7    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -27.0     -133.6   0         n/a  n/a      29,906
-place-12   03d2f9e (ROB_DEPTH 64)  detailed placement, wider band   +1.18     0.000     not run  not run   n/a  103,256  28,519
-cts-11     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -35.7     -0.98     -8.4     not run   n/a  110,997  29,859
-route-8    03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -55.7     -9.47     -131.1   0         n/a  n/a      n/a
-route-9    03d2f9e (ROB_DEPTH 64)  detailed route of route-8        -140.2    -79.4     -124.0   0         0    n/a      n/a
-place-13   03d2f9e (ROB_DEPTH 64)  placement, band reserve          -13.7     -0.28     not run  not run   n/a  n/a      28,532
-cts-12     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -62.5     -15.3     +2.4     not run   n/a  n/a      n/a
-cts-13     03d2f9e (ROB_DEPTH 64)  clock tree and repair            -16.4     -0.44     +2.8     not run   n/a  n/a      29,862
-route-10   03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36.5     -132.5   0         n/a  n/a      29,958
-route-11   03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
-cts-14     03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
-cts-15     03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
-route-13   03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
-route-14   03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1    -41.2     -5.50     -131.2   0         n/a  n/a      n/a
-route-15   03d2f9e (ROB_DEPTH 64)  slew margin, 1.1-scale figures   -58.7     -14.6     -131.0   0         n/a  n/a      n/a
-eco-2      03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
-eco-3      03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
-signoff-3  03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
-signoff-4  03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0.93     -7.4     0         0    111,241  29,910
-eco-4      03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0.91     -6.65    n/a       n/a  n/a      n/a
-cts-16     03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -27.0     +18.7    not run   n/a  n/a      n/a
-route-16   03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
-cts-17     03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
-route-17   03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
-route-18   03d2f9e (ROB_DEPTH 64)  incremental design repair        -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
-signoff-5  03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3.95     -12.4    0         0    111,352  29,941
-signoff-6  03d2f9e (ROB_DEPTH 64)  release run of 45b13ff           -42.4     -2.10     -14.3    0         0    n/a      n/a
-cts-18     03d2f9e (ROB_DEPTH 64)  tree, useful skew (b3)           -23.6     -0.18     +2.77    not run   n/a  n/a      n/a
-route-19   03d2f9e (ROB_DEPTH 64)  routing stage on cts-18          -29.7     -2.58     n/a      0         n/a  n/a      n/a
-signoff-7  03d2f9e (ROB_DEPTH 64)  release of a33d019, DR stopped   -34.2     -2.62     n/a      0         1    n/a      30,042
-cts-19     03d2f9e (ROB_DEPTH 64)  tree, scan-input hold margin     -23.6     -0.19     +2.77    not run   n/a  n/a      29,952
-cts-20     03d2f9e (ROB_DEPTH 64)  tree, third delay buffer         -9.6      -0.14     +2.77    not run   n/a  n/a      29,953
-route-20   03d2f9e (ROB_DEPTH 64)  routing stage on cts-20          -32.4     -1.85     n/a      0         n/a  n/a      30,039
-route-21   03d2f9e (ROB_DEPTH 64)  skew on routes, before repair    -46.6     -1.93     n/a      0         n/a  n/a      n/a
-route-22   03d2f9e (ROB_DEPTH 64)  skew on routes, after repair     -29.4     -1.82     n/a      0         n/a  n/a      30,049
-route-23   5531211 (select copies)  select copies, stopped in GR     -38.3     -4.26     n/a      n/a       n/a  n/a      n/a
-signoff-8  03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
-signoff-9  03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
-eco-5      03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
-=========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+Run         Commit of the RTL       Stage reached                    WNS (ps)  TNS (ns)  Hold     Overflow  DRC  Cells    Area (um2)
+==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
+place-1     272bec2 (ROB_DEPTH 96)  placement, repair stopped        -1626     -4102     not run  not run   n/a  91,656   25,632
+place-2     d6a11cc (ROB_DEPTH 64)  detailed placement               -374      -949      not run  not run   n/a  101,182  28,492
+place-3     d6a11cc (ROB_DEPTH 64)  detailed placement               -115      -205      not run  not run   n/a  106,258  28,492
+place-4     b78d2e6 (ROB_DEPTH 64)  detailed placement, SLVT swap    -52.8     -3.6      not run  not run   n/a  106,508  28,732
+place-5     0083182 (ROB_DEPTH 64)  detailed placement               -7.6      -0.008    not run  not run   n/a  102,311  28,354
+place-6     473fb70 (ROB_DEPTH 64)  detailed placement               -0.09     -0.0001   not run  not run   n/a  102,125  28,348
+place-7     03d2f9e (ROB_DEPTH 64)  detailed placement               -7.47     -0.026    not run  not run   n/a  104,329  28,577
+place-8     03d2f9e (ROB_DEPTH 64)  global route, cache columns R0   -7.94     -0.021    not run  33,004    n/a  104,374  28,547
+cts-1       b78d2e6 (ROB_DEPTH 64)  clock tree, stopped              -337      -215      -692     not run   n/a  n/a      n/a
+cts-2       b78d2e6 (ROB_DEPTH 64)  clock tree, stopped in repair    -234      -211      -365     not run   n/a  n/a      n/a
+cts-3       b78d2e6 (ROB_DEPTH 64)  clock tree, script failed        n/a       n/a       n/a      not run   n/a  n/a      n/a
+cts-4       b78d2e6 (ROB_DEPTH 64)  repair, legalization failed      -201      n/a       -73      not run   n/a  n/a      n/a
+cts-5       0083182 (ROB_DEPTH 64)  clock tree and repair            -344      -119      -242     not run   n/a  127,199  30,639
+route-1     0083182 (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      216,203   n/a  127,199  30,639
+cts-6       473fb70 (ROB_DEPTH 64)  clock tree and repair            -33.8     -0.75     +0.4     not run   n/a  110,183  n/a
+route-2     473fb70 (ROB_DEPTH 64)  short global route of cts-6      -171      -200      n/a      21,869    n/a  110,183  n/a
+floor-1     03d2f9e (ROB_DEPTH 64)  eight floorplans, global route   n/a       n/a       not run  1,404     n/a  n/a      n/a
+place-9     03d2f9e (ROB_DEPTH 64)  detailed placement               -3.94     -0.021    not run  2,621     n/a  102,994  28,478
+cts-7       03d2f9e (ROB_DEPTH 64)  clock tree and repair            -13.9     -0.45     +2.9     not run   n/a  110,967  29,824
+route-3     03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -392      -148      n/a      0         n/a  n/a      29,874
+place-10    03d2f9e (ROB_DEPTH 64)  detailed placement, 19-row band  -2.76     -0.006    not run  not run   n/a  102,565  28,444
+cts-8       03d2f9e (ROB_DEPTH 64)  clock tree and repair            -18.8     -0.12     +2.2     not run   n/a  110,837  29,829
+route-4     03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -482      n/a      0         n/a  n/a      n/a
+route-5     03d2f9e (ROB_DEPTH 64)  detailed route of route-4        -471      -476      -112.9   0         2    n/a      29,878
+eco-1       03d2f9e (ROB_DEPTH 64)  ECO, stopped in its reroute      -234      n/a       +5.0     n/a       n/a  n/a      n/a
+place-11    03d2f9e (ROB_DEPTH 64)  detailed placement, R pins       +0.38     0.000     not run  not run   n/a  103,187  28,498
+cts-9       03d2f9e (ROB_DEPTH 64)  clock tree and repair            -124.5    -1.02     +2.6     not run   n/a  111,319  29,860
+route-6     03d2f9e (ROB_DEPTH 64)  global route, overflow           n/a       n/a       n/a      13        n/a  n/a      n/a
+cts-10      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -17.1     -0.40     +1.9     not run   n/a  110,766  29,804
+route-7     03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -425      -27.0     -133.6   0         n/a  n/a      29,906
+place-12    03d2f9e (ROB_DEPTH 64)  detailed placement, wider band   +1.18     0.000     not run  not run   n/a  103,256  28,519
+cts-11      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -35.7     -0.98     -8.4     not run   n/a  110,997  29,859
+route-8     03d2f9e (ROB_DEPTH 64)  global route, repair, legalize   -55.7     -9.47     -131.1   0         n/a  n/a      n/a
+route-9     03d2f9e (ROB_DEPTH 64)  detailed route of route-8        -140.2    -79.4     -124.0   0         0    n/a      n/a
+place-13    03d2f9e (ROB_DEPTH 64)  placement, band reserve          -13.7     -0.28     not run  not run   n/a  n/a      28,532
+cts-12      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -62.5     -15.3     +2.4     not run   n/a  n/a      n/a
+cts-13      03d2f9e (ROB_DEPTH 64)  clock tree and repair            -16.4     -0.44     +2.8     not run   n/a  n/a      29,862
+route-10    03d2f9e (ROB_DEPTH 64)  global route, incremental route  -105.6    -36.5     -132.5   0         n/a  n/a      29,958
+route-11    03d2f9e (ROB_DEPTH 64)  global route, full reroute       -23.0     -1.08     -127.6   0         n/a  n/a      n/a
+cts-14      03d2f9e (ROB_DEPTH 64)  tree, second leaf delay buffers  -17.7     -0.26     +2.8     not run   n/a  n/a      n/a
+cts-15      03d2f9e (ROB_DEPTH 64)  tree, clock buffers kept         -18.2     -0.72     +2.8     not run   n/a  n/a      n/a
+route-13    03d2f9e (ROB_DEPTH 64)  global route of cts-15           -50.9     -5.59     -127.7   0         n/a  n/a      n/a
+route-14    03d2f9e (ROB_DEPTH 64)  route-13, layer RC scaled 1.1    -41.2     -5.50     -131.2   0         n/a  n/a      n/a
+route-15    03d2f9e (ROB_DEPTH 64)  slew margin, 1.1-scale figures   -58.7     -14.6     -131.0   0         n/a  n/a      n/a
+eco-2       03d2f9e (ROB_DEPTH 64)  ECO, out of memory in its route  -85.2     -26.0     n/a      n/a       n/a  n/a      n/a
+eco-3       03d2f9e (ROB_DEPTH 64)  ECO, threshold swaps only        -32.2     -0.94     n/a      n/a       n/a  n/a      n/a
+signoff-3   03d2f9e (ROB_DEPTH 64)  sign-off, no ECO repair          -85.2     -26.0     -7.4     0         0    111,241  29,910
+signoff-4   03d2f9e (ROB_DEPTH 64)  sign-off, threshold-swap ECO     -32.2     -0.93     -7.4     0         0    111,241  29,910
+eco-4       03d2f9e (ROB_DEPTH 64)  ECO, registers and hold swaps    -28.5     -0.91     -6.65    n/a       n/a  n/a      n/a
+cts-16      03d2f9e (ROB_DEPTH 64)  tree, 15 ps hold margin          -86.9     -27.0     +18.7    not run   n/a  n/a      n/a
+route-16    03d2f9e (ROB_DEPTH 64)  second design repair, trial      -57.2     -15.3     -131.2   0         n/a  n/a      n/a
+cts-17      03d2f9e (ROB_DEPTH 64)  tree, hold session in shift      -18.2     -0.72     +5.15    not run   n/a  n/a      n/a
+route-17    03d2f9e (ROB_DEPTH 64)  routing stage, second repair     -51.4     -14.8     -131.5   0         n/a  n/a      n/a
+route-18    03d2f9e (ROB_DEPTH 64)  incremental design repair        -51.4     -14.8     n/a      n/a       n/a  n/a      n/a
+signoff-5   03d2f9e (ROB_DEPTH 64)  release run of 6464825           -42.6     -3.95     -12.4    0         0    111,352  29,941
+signoff-6   03d2f9e (ROB_DEPTH 64)  release run of 45b13ff           -42.4     -2.10     -14.3    0         0    n/a      n/a
+cts-18      03d2f9e (ROB_DEPTH 64)  tree, useful skew (b3)           -23.6     -0.18     +2.77    not run   n/a  n/a      n/a
+route-19    03d2f9e (ROB_DEPTH 64)  routing stage on cts-18          -29.7     -2.58     n/a      0         n/a  n/a      n/a
+signoff-7   03d2f9e (ROB_DEPTH 64)  release of a33d019, DR stopped   -34.2     -2.62     n/a      0         1    n/a      30,042
+cts-19      03d2f9e (ROB_DEPTH 64)  tree, scan-input hold margin     -23.6     -0.19     +2.77    not run   n/a  n/a      29,952
+cts-20      03d2f9e (ROB_DEPTH 64)  tree, third delay buffer         -9.6      -0.14     +2.77    not run   n/a  n/a      29,953
+route-20    03d2f9e (ROB_DEPTH 64)  routing stage on cts-20          -32.4     -1.85     n/a      0         n/a  n/a      30,039
+route-21    03d2f9e (ROB_DEPTH 64)  skew on routes, before repair    -46.6     -1.93     n/a      0         n/a  n/a      n/a
+route-22    03d2f9e (ROB_DEPTH 64)  skew on routes, after repair     -29.4     -1.82     n/a      0         n/a  n/a      30,049
+route-23    5531211 (copies)        select copies, stopped in GR     -38.3     -4.26     n/a      n/a       n/a  n/a      n/a
+signoff-8   03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
+signoff-9   03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
+eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
+signoff-10  f4ad81a (ROB_DEPTH 64)  DR at its cap, 1 marker left     -41.25    -4.13     n/a      0         1    n/a      30,023
+==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
 database (with port buffers and repair buffers) for the others. Area is the
@@ -248,6 +249,13 @@ The records:
 * ``eco-5.rst``: repair with new cells on signoff-9's extraction: -8.67
   ps, no slew pin, hold +5 ps within ``clk`` on mixed parasitics; the
   whole reroute that it needs was stopped unfinished.
+* ``signoff-10.rst``: the layout run of the four mends (f4ad81a): placement
+  -3.20 ps, tree -11.91 ps, routing stage -41.25 ps (TNS -4.13 ns); the
+  detailed route ended at its cap of 40 passes with one M2
+  short left, after 12,491 s; no ECO, finish or sign-off in its session.
+* ``far-spread-2.rst``: far throughput with spread read latencies at
+  ``ROB_DEPTH`` 64, 96 and 128: 2.95 to 4.16 B/cycle at 64, 2.62 to 2.74 at
+  96 and 128.
 * ``route-12.rst``: the detailed route of route-11 on twelve threads,
   unfinished when recorded: 64,485 markers after the first pass (51 min),
   18,852 after the second (52 min), 38.5 GB peak.

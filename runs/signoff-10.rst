@@ -19,7 +19,9 @@ Placement                1,058       2.8 GB    -3.20 ps, TNS -0.009 ns (flow's c
 Tree                     1,487       3.0 GB    -11.91 ps, TNS -0.165 ns at SS
 Routing stage            3,204       4.4 GB    -41.25 ps, TNS -4.13 ns (signoff-9: -29.44 ps,
                                                -1.82 ns)
-Detailed route           «DR»
+Detailed route           12,491      38.3 GB   1 marker after the cap of 40 passes (64,131
+                                               after the first); 16 idle clock delay buffers
+                                               taken out
 =======================  ==========  ========  ==============================================
 
 The early sign-off on the global placement (``signoff run --early``) passed
@@ -34,4 +36,17 @@ The next worst (-29.7 ps) starts at the ``out_tready`` port, and a path
 through the copy unit's plan stage (-28.6 ps) ends at ``row[1]``. Why the
 mended RTL places these paths worse than release 1.0 was not traced.
 
-«STATE»
+The detailed route did not converge as signoff-9's did (0 markers after 14
+passes, 6,674 s). Its markers fell to 118 after 15 passes and then to one
+only at the 40th, in passes of up to ten minutes in which one region kept
+one thread busy. The marker left is a short on M2 between ``_009122_`` and
+``_011581_`` at (116.33, 157.75) um, just above the keep-out, and the
+markers of passes 30 and 40 lie within a few microns of it, among them an
+M4 short and an M3 spacing marker to the supply nets; its cause was not
+traced. A marker left fails the sign-off's routing check.
+
+The swap ECO started at 00:17 on the routed database, and the session
+ended before it and the finish, the views and the sign-off could run, so
+this run has no sign-off verdict. The databases of every finished stage
+remain in the run's build folder.
+

@@ -42,8 +42,12 @@ passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
 the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
 the one of release 1.0). CI passed on a clean clone of e592896 with an
 empty HOME in 800 s on seven cores. The release run of these changes,
-signoff-10 ([runs/signoff-10.rst](runs/signoff-10.rst)), «SIGNOFF10_STATE».
-Until a run of them signs off, the layout figures below are those of
+signoff-10 ([runs/signoff-10.rst](runs/signoff-10.rst)), placed and routed a clean clone of f4ad81a: placement -3.20 ps,
+tree -11.91 ps and routing stage -41.25 ps (TNS -4.13 ns, against -29.44
+ps in release 1.0), and its detailed route stopped at its cap of 40 passes
+with one M2 short left (12,491 s, where signoff-9 needed 14 passes to
+none). The session stopped during the swap ECO, so the mended design has no
+sign-off verdict yet. Until a run of them signs off, the layout figures below are those of
 release 1.0 and of its older RTL.
 
 How closure got here: the routed design was first judged whole in
@@ -63,6 +67,7 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 | signoff-7 | a33d019 | stopped in the detailed route | | | |
 | signoff-8 | 8bc05de, continued at 9e88b01 | -18.5 ps (flow's figure) | -11.35 ps within `clk` (flow's figure) | 8 (flow's figure) | grid failed; the rest of the verdict was lost with the machine |
 | **signoff-9 (release 1.0)** | **fc919b0** | **-18.5 ps, 12 endpoints** | **-11.4 ps** | **8 / 8 / 8** | **slack, electrical** |
+| signoff-10 | f4ad81a (the four mends) | -41.25 ps at the routing stage (flow's figure) | | | stopped in the swap ECO; the detailed route left one marker at its cap |
 
 ## Targets and results
 
@@ -122,7 +127,7 @@ e592896 with an empty HOME in 800 s on seven cores (`CPUS=8-14
 THREADS=7`, beside the layout run).
 
 Open, in order of work. First, the layout and sign-off of main's RTL and
-constraints (signoff-10, «SIGNOFF10_SHORT»). Then `slack` and `electrical`,
+constraints (signoff-10, the detailed route at its cap with one M2 short, no verdict yet). Then `slack` and `electrical`,
 which have each been missed by
 more than three release runs with different fixes (signoff-4 to signoff-9),
 so they stay in `signoff/pending` with their best figures, those of
