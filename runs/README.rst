@@ -252,7 +252,8 @@ The records:
 * ``signoff-10.rst``: the layout run of the four mends (f4ad81a): placement
   -3.20 ps, tree -11.91 ps, routing stage -41.25 ps (TNS -4.13 ns); the
   detailed route ended at its cap of 40 passes with one M2
-  short left, after 12,491 s; no ECO, finish or sign-off in its session.
+  short left, after 12,491 s; the swap ECO -91.1 to -49.1 ps with 28 slew
+  pins; no finish or sign-off in its session.
 * ``far-spread-2.rst``: far throughput with spread read latencies at
   ``ROB_DEPTH`` 64, 96 and 128: 2.95 to 4.16 B/cycle at 64, 2.62 to 2.74 at
   96 and 128.

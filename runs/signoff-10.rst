@@ -22,6 +22,9 @@ Routing stage            3,204       4.4 GB    -41.25 ps, TNS -4.13 ns (signoff-
 Detailed route           12,491      38.3 GB   1 marker after the cap of 40 passes (64,131
                                                after the first); 16 idle clock delay buffers
                                                taken out
+ECO (swap, apply)        889, 36     15.7 GB   -91.1 ps on the extraction, 28 slew pins;
+                                               2,698 swaps: -49.1 ps, TNS -0.576 ns, hold
+                                               within ``clk`` -14.7 ps (flow's figures)
 =======================  ==========  ========  ==============================================
 
 The early sign-off on the global placement (``signoff run --early``) passed
@@ -45,8 +48,11 @@ markers of passes 30 and 40 lie within a few microns of it, among them an
 M4 short and an M3 spacing marker to the supply nets; its cause was not
 traced. A marker left fails the sign-off's routing check.
 
-The swap ECO started at 00:17 on the routed database, and the session
-ended before it and the finish, the views and the sign-off could run, so
-this run has no sign-off verdict. The databases of every finished stage
+The swap ECO on the extraction of the routed database took setup from
+-91.1 ps to -49.1 ps (signoff-9: -80.0 to -18.5 ps) and left 28 slew pins
+(signoff-9: 8), the worst the scan-enable pin of the clock-gate copy
+``_146324__copy_17`` at 382.6 ps. The session stopped during the finish
+stage, before the views and the sign-off, so this run has no sign-off
+verdict. The databases of every finished stage
 remain in the run's build folder.
 

@@ -46,8 +46,9 @@ signoff-10 ([runs/signoff-10.rst](runs/signoff-10.rst)), placed and routed a cle
 tree -11.91 ps and routing stage -41.25 ps (TNS -4.13 ns, against -29.44
 ps in release 1.0), and its detailed route stopped at its cap of 40 passes
 with one M2 short left (12,491 s, where signoff-9 needed 14 passes to
-none). The session stopped during the swap ECO, so the mended design has no
-sign-off verdict yet. Until a run of them signs off, the layout figures below are those of
+none). The swap ECO took setup on the extraction from -91.1 to -49.1 ps with 28
+slew pins left (release 1.0: -18.5 ps and 8 pins), and the session stopped
+in the finish stage, so the mended design has no sign-off verdict yet. Until a run of them signs off, the layout figures below are those of
 release 1.0 and of its older RTL.
 
 How closure got here: the routed design was first judged whole in
@@ -67,7 +68,7 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 | signoff-7 | a33d019 | stopped in the detailed route | | | |
 | signoff-8 | 8bc05de, continued at 9e88b01 | -18.5 ps (flow's figure) | -11.35 ps within `clk` (flow's figure) | 8 (flow's figure) | grid failed; the rest of the verdict was lost with the machine |
 | **signoff-9 (release 1.0)** | **fc919b0** | **-18.5 ps, 12 endpoints** | **-11.4 ps** | **8 / 8 / 8** | **slack, electrical** |
-| signoff-10 | f4ad81a (the four mends) | -41.25 ps at the routing stage (flow's figure) | | | stopped in the swap ECO; the detailed route left one marker at its cap |
+| signoff-10 | f4ad81a (the four mends) | -49.1 ps after the swap ECO (flow's figure) | -14.7 ps within `clk` (flow's figure) | 28 (flow's figure) | stopped in the finish stage; the detailed route left one marker at its cap |
 
 ## Targets and results
 
@@ -127,7 +128,7 @@ e592896 with an empty HOME in 800 s on seven cores (`CPUS=8-14
 THREADS=7`, beside the layout run).
 
 Open, in order of work. First, the layout and sign-off of main's RTL and
-constraints (signoff-10, the detailed route at its cap with one M2 short, no verdict yet). Then `slack` and `electrical`,
+constraints (signoff-10, the detailed route at its cap with one M2 short, -49.1 ps and 28 slew pins after the ECO, no verdict yet). Then `slack` and `electrical`,
 which have each been missed by
 more than three release runs with different fixes (signoff-4 to signoff-9),
 so they stay in `signoff/pending` with their best figures, those of
