@@ -107,26 +107,29 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 	  || { tail -40 $(@D)/route.log; exit 1; }
 	cat $(@D)/time.txt
 
+# Repair with new cells on the extraction of the detailed route; the nets
+# whose pins changed lose their wires and the router routes them again in a
+# session of its own
+eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
+$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
+	mkdir -p $(@D)
+	ECO_STEP=repair $(RUN) $(@D)/time_repair.txt $(OPENROAD) flow/eco_cells.tcl > $(@D)/repair.log 2>&1 \
+	  || { tail -40 $(@D)/repair.log; exit 1; }
+	cat $(@D)/time_repair.txt
+$(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
+	ECO_STEP=reroute $(RUN) $(@D)/time_reroute.txt prlimit --as=$$(($(ROUTE_MEMORY_GB) << 30)) $(OPENROAD) flow/eco_cells.tcl > $(@D)/reroute.log 2>&1 \
+	  || { tail -40 $(@D)/reroute.log; exit 1; }
+	cat $(@D)/time_reroute.txt
+
+# Threshold swaps on the extraction of the rerouted database
 eco: $(BUILD)/eco/$(DESIGN).odb
-$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco_cells/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }
 	ECO_STEP=apply $(RUN) $(@D)/time_apply.txt $(OPENROAD) flow/eco.tcl > $(@D)/apply.log 2>&1 \
 	  || { tail -40 $(@D)/apply.log; exit 1; }
 	cat $(@D)/time.txt $(@D)/time_apply.txt
-
-# Trial, outside make signoff: repair with new cells on the extracted routed
-# database, then a whole global and detailed route of the result (eco-5)
-eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
-$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
-	mkdir -p $(@D)
-	ECO_STEP=repair $(RUN) $(@D)/time_repair.txt $(OPENROAD) flow/eco_cells.tcl > $(@D)/repair.log 2>&1 \
-	  || { tail -40 $(@D)/repair.log; exit 1; }
-$(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
-	ECO_STEP=reroute $(RUN) $(@D)/time_reroute.txt prlimit --as=$$(($(ROUTE_MEMORY_GB) << 30)) $(OPENROAD) flow/eco_cells.tcl > $(@D)/reroute.log 2>&1 \
-	  || { tail -40 $(@D)/reroute.log; exit 1; }
-	cat $(@D)/time_repair.txt $(@D)/time_reroute.txt
 
 # final database, netlist and parasitics, then the GDS
 LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

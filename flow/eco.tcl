@@ -18,7 +18,7 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 # Passes of swaps, each on the paths that still fail
 set eco_passes 6
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco_cells/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow

@@ -1,6 +1,13 @@
-# Trial ECO with new cells: repair on the extracted routed database, then
-# route the result again. The detailed router routes every net again after
-# any cell change, so the second step is a whole global and detailed route.
+# Repair with new cells on the routed database, as a stage of its own
+# between the detailed route and the swap ECO.
+# ECO_STEP repair: extract the routed database, repair slew, setup and hold
+# on the extraction with new and resized cells, legalize them with every
+# other cell locked, take the detailed wires off the nets whose pins
+# changed or moved and off the nets of the router's last markers, and route
+# the block globally so that those nets have guides.
+# ECO_STEP reroute: the detailed route, in a session of its own (the router
+# and the timer do not fit in memory together, eco-2). Nets that kept their
+# wires are kept by the router; it routes the others and mends the markers.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
@@ -17,6 +24,7 @@ if {$step eq "reroute"} {
   }
   detailed_route -output_drc $out_dir/drc.rpt \
     -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration
+  check_antennas -report_file $out_dir/antennas.rpt
   report_design_area
   write_db $out_dir/$design.odb
   exit
@@ -48,11 +56,19 @@ proc figures {label} {
 figures "Extraction of the detailed route"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/before_paths.rpt
 
-# cells as they stand, so that only new and changed cells move in
-# legalization
-set placed [dict create]
+# Each cell as it stands: master, place and the net on each pin, so that
+# the nets of every new, resized, moved or re-pinned cell lose their wires
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # changed nets take placement estimates (the global routes in the database
@@ -65,16 +81,15 @@ foreach corner $corners {
 figures "Extraction read again over the placement estimates"
 repair_design -slew_margin 10
 figures "After design repair"
-# The setup repair takes out buffers that the design repair put in (30
-# slew pins after it in the first trial), so it keeps them here; it works
-# to a margin, since the detailed route that follows moves every net
+# The setup repair keeps the buffers that the design repair put in (30 slew
+# pins after it otherwise, eco-5) and works to a margin for the new wires
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
 figures "After setup repair"
 repair_design -slew_margin 10
 figures "After the second design repair"
 # The design repair judges slew on its own estimate of each net and leaves
-# the pins that miss on the extraction: the scan-enable pins of clock-gate
-# copies at 372 ps (a BUFx24 on 19 gates over 80 um). Each net with such a
+# pins that miss on the extraction, such as the scan-enable pins of
+# clock-gate copies (a BUFx24 on 19 gates over 80 um). Each net with such a
 # pin gets a buffer for the loads farther from its driver than the median,
 # at their centre.
 report_check_types -max_slew -violators > $out_dir/slew_before_split.rpt
@@ -130,45 +145,115 @@ foreach net_name [lsort -unique $nets] {
   incr split
 }
 figures "After the slew splits"
+# Hold within clk; paths that start or end at cfg_clk are left out, since
+# with two corners loaded its latency behind the gate mixes them (the tree
+# stage repairs them with the fast corner alone)
 set_false_path -hold -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk]
 repair_timing -hold -hold_margin 5
 unset_path_exceptions -hold -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk]
 figures "After hold repair"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/repaired_paths.rpt
 
+# Only new and changed cells move in legalization
 set locked 0
-set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr locked
-  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-    incr changed
   }
 }
-puts "Cells kept in place: $locked; new or changed: $changed"
+puts "Cells kept in place: $locked"
 detailed_placement -max_displacement {1500 300}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
 global_connect
 figures "After legalization"
-# every net routed again globally, with the routing stage's settings, so
-# that the detailed route has guides for the new and changed nets
+
+# Nets to route again: every net on a pin of a new cell, and the nets that
+# a changed cell had or has. A threshold swap keeps the layout and so the
+# wires; any other change of master, place or pin nets does not.
+proc base_master {name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {} base
+  return $base
+}
+set reroute [dict create]
+set new_cells 0
+set changed_cells 0
+set vt_swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_state $inst]
+  if {![dict exists $before $name]} {
+    incr new_cells
+    foreach {pin net} [lindex $now 3] {
+      if {$net ne ""} { dict set reroute $net 1 }
+    }
+    continue
+  }
+  set was [dict get $before $name]
+  if {$was eq $now} {
+    continue
+  }
+  if {[base_master [lindex $was 0]] eq [base_master [lindex $now 0]]
+      && [lrange $was 1 3] eq [lrange $now 1 3]} {
+    incr vt_swaps
+    continue
+  }
+  incr changed_cells
+  foreach {pin net} [concat [lindex $was 3] [lindex $now 3]] {
+    if {$net ne ""} { dict set reroute $net 1 }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach {pin net} [lindex $state 3] {
+      if {$net ne ""} { dict set reroute $net 1 }
+    }
+  }
+}
+puts "New cells $new_cells, changed $changed_cells, threshold swaps $vt_swaps, removed $removed"
+
+# the nets of the router's last markers route again too
+set marker_nets 0
+set file [open $build_dir/route/drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> net] && $net ni {VDD VSS}} {
+        dict set reroute $net 1
+        incr marker_nets
+      }
+    }
+  }
+}
+close $file
+puts "Nets named by the route's markers: $marker_nets"
+
 set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {net_name flag} $reroute {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "Detailed routes taken off: $destroyed nets"
+puts "Detailed wires taken off: $destroyed nets"
+
+# Guides for every net, with the routing stage's settings; the detailed
+# router uses them for the nets without wires
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 \
   -critical_nets_percentage 10 -resistance_aware -verbose
