@@ -4,9 +4,9 @@
 # changes and the extraction stays valid. The launching registers of the
 # paths that still fail follow, where hold leaves room. Then one cell on
 # each path that fails hold within clk takes its slower twin (SLVT to LVT,
-# LVT to RVT), where setup leaves room for it. Repair that adds or moves cells is
-# not made here: the detailed router routes the whole block again after it,
-# and did not fit in memory beside the timer (eco-2).
+# LVT to RVT), where setup leaves room for it. Repair that adds or
+# moves cells comes before, in flow/eco_cells.tcl, and this stage reads its
+# rerouted database.
 # ECO_STEP swap extracts, finds the swaps and writes them as a list;
 # ECO_STEP apply reads the routed database again, since extraction drops the
 # router's patches from the database in memory, and applies them.
