@@ -3,8 +3,9 @@
 # ECO_STEP repair: extract the routed database, repair slew, setup and hold
 # on the extraction with new and resized cells, legalize them with every
 # other cell locked, take the detailed wires off the nets whose pins
-# changed or moved and off the nets of the router's last markers, and route
-# the block globally so that those nets have guides.
+# changed or moved and off the nets of the router's last markers.
+# ECO_STEP guides, which the repair step starts: global routes for those
+# nets.
 # ECO_STEP reroute: the detailed route, in a session of its own (the router
 # and the timer do not fit in memory together, eco-2). Nets that kept their
 # wires are kept by the router; it routes the others and mends the markers.
@@ -27,6 +28,26 @@ if {$step eq "reroute"} {
   check_antennas -report_file $out_dir/antennas.rpt
   report_design_area
   write_db $out_dir/$design.odb
+  exit
+}
+
+# ECO_STEP guides: global routes for the nets without wires. The global
+# router counts the detailed wires of every other net as blockages (its
+# resources on M2 fall from 1.43 to 0.81 million tracks), so the routing
+# stage's derating of 0.22, meant for a block without wires, is left out,
+# and what overflow remains is left to the detailed router.
+if {$step eq "guides"} {
+  read_db $out_dir/unrouted.odb
+  read_libraries
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_parasitics
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 \
+    -critical_nets_percentage 10 -resistance_aware -allow_congestion -verbose
+  report_design_area
+  write_db $out_dir/repaired.odb
   exit
 }
 
@@ -252,10 +273,7 @@ dict for {net_name flag} $reroute {
 }
 puts "Detailed wires taken off: $destroyed nets"
 
-# Guides for every net, with the routing stage's settings; the detailed
-# router uses them for the nets without wires
-set_global_routing_layer_adjustment M2-M7 $route_adjustment
-global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 \
-  -critical_nets_percentage 10 -resistance_aware -verbose
-report_design_area
-write_db $out_dir/repaired.odb
+write_db $out_dir/unrouted.odb
+set ::env(ECO_STEP) guides
+exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr
+exit
