@@ -107,9 +107,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 	  || { tail -40 $(@D)/route.log; exit 1; }
 	cat $(@D)/time.txt
 
-# Repair with new cells on the extraction of the detailed route; the nets
-# whose pins changed lose their wires and the router routes them again in a
-# session of its own
+# Trial, outside make signoff: repair with new cells on the extraction of
+# the detailed route; the nets whose pins changed lose their wires and the
+# router routes them again in a session of its own (eco-5, eco-6)
 eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
 $(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
 	mkdir -p $(@D)
@@ -121,9 +121,9 @@ $(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
 	  || { tail -40 $(@D)/reroute.log; exit 1; }
 	cat $(@D)/time_reroute.txt
 
-# Threshold swaps on the extraction of the rerouted database
+# Threshold swaps on the extraction of the detailed route
 eco: $(BUILD)/eco/$(DESIGN).odb
-$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco_cells/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }

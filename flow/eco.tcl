@@ -5,8 +5,8 @@
 # paths that still fail follow, where hold leaves room. Then one cell on
 # each path that fails hold within clk takes its slower twin (SLVT to LVT,
 # LVT to RVT), where setup leaves room for it. Repair that adds or
-# moves cells comes before, in flow/eco_cells.tcl, and this stage reads its
-# rerouted database.
+# moves cells needs a detailed route of the nets that it changes; it is a
+# trial outside the flow (flow/eco_cells.tcl, eco-5 and eco-6).
 # ECO_STEP swap extracts, finds the swaps and writes them as a list;
 # ECO_STEP apply reads the routed database again, since extraction drops the
 # router's patches from the database in memory, and applies them.
@@ -18,7 +18,7 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 # Passes of swaps, each on the paths that still fail
 set eco_passes 6
-read_db $build_dir/eco_cells/$design.odb
+read_db $build_dir/route/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow

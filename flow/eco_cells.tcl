@@ -1,5 +1,5 @@
-# Repair with new cells on the routed database, as a stage of its own
-# between the detailed route and the swap ECO.
+# Trial ECO with new cells on the routed database, outside make signoff
+# (eco-5, eco-6).
 # ECO_STEP repair: extract the routed database, repair slew, setup and hold
 # on the extraction with new and resized cells, legalize them with every
 # other cell locked, take the detailed wires off the nets whose pins
@@ -7,8 +7,8 @@
 # ECO_STEP guides, which the repair step starts: global routes for those
 # nets.
 # ECO_STEP reroute: the detailed route, in a session of its own (the router
-# and the timer do not fit in memory together, eco-2). Nets that kept their
-# wires are kept by the router; it routes the others and mends the markers.
+# and the timer do not fit in memory together, eco-2), of the unwired nets
+# alone. Not yet run to its end (eco-6).
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
@@ -19,6 +19,17 @@ set step $::env(ECO_STEP)
 if {$step eq "reroute"} {
   read_db $out_dir/repaired.odb
   set block [ord::get_db_block]
+  # Nets that kept their wires lose their guides, so that the router
+  # assigns tracks to the unwired nets alone: with the guides kept it
+  # routed every net again over its own wires (eco-6, attempt 1)
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "Guides cleared on $cleared nets that keep their wires"
   set end_iteration 40
   if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set end_iteration $::env(ROUTE_ITERATIONS)
