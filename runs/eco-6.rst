@@ -48,9 +48,9 @@ markers at 30% of its first pass, at 43.9 GB against the cap of 46 GB. It
 was stopped there: the kept wires and the new routes of the same nets
 overlap.
 
-Attempt 2 (a scratch script; the reroute step of the tree clears the guides so since): the guides were cleared on
-the 111,603 nets that kept their wires, so that only the 3,353 unwired
-nets had guides. Track assignment then took 9 s, and the first pass stood
+Attempt 2 (a scratch script, whose clearing the reroute step now makes):
+the guides were cleared on the 111,603 nets that kept their wires, so that
+only the 3,353 unwired nets had guides. Track assignment then took 9 s, and the first pass stood
 at 0 markers at 10% after 2 min 15 s, but at 18.1 GB; the run was capped
 at 24 GB beside the sign-off of signoff-10 and stopped out of memory
 before 20%.
