@@ -382,7 +382,13 @@ Each is followed to a run that shows the cause and the fix.
        routed nets): after one buffer was added to its routed database, the
        next detailed route changed 431 nets, in a new session and in the
        session that had routed it. signoff-9: -80.0 ps on the extraction,
-       -18.5 ps after the swaps. Open.
+       -18.5 ps after the swaps. eco-6, on signoff-10's route: repair with
+       new cells reached -9.98 ps with no slew pin on the extraction; with
+       the wires taken off the 2,811 changed nets alone, the detailed route
+       in a session of its own routed every net again over the kept wires
+       while their guides stayed (2.35 million markers at 30% of its first
+       pass, 43.9 GB), and with those guides cleared it stood at no marker
+       at 10% but stopped at a 24 GB cap. Open.
    * - L13
      - 256 pins over the slew limit at SS after routing (signoff-3), where
        the routing stage's repair had left 61 on the global routes, mostly
@@ -454,7 +460,13 @@ Each is followed to a run that shows the cause and the fix.
        check fails on it. The cause is not fixed: the M3 pads of the two
        nets under each strap pair lie 0.10 um apart every 0.27 um, so cells
        under a pair reach their pins through narrow gaps.
-     - signoff-7 (reached pass 40 after 2 hours, at one marker). Open.
+     - signoff-7 (reached pass 40 after 2 hours, at one marker).
+       signoff-10: the route reached its cap of 40 passes with one M2
+       short at (116.33, 157.75) um between two input pins of an AO221x1,
+       in a cluster of AO32x1 and AO221x1 cells under the M5 strap pair at
+       x 115.80 to 116.11 um, whose via stacks reach the M2 rails of every
+       row; the markers of passes 20 to 40 lie within a few microns of it.
+       Open.
    * - L18
      - The detailed route of the release run of 8bc05de stopped at once on
        DRT-0222: the output pins of ``clock_delay_314`` and
