@@ -462,7 +462,8 @@ Each is followed to a run that shows the cause and the fix.
        under a pair reach their pins through narrow gaps.
      - signoff-7 (reached pass 40 after 2 hours, at one marker).
        signoff-10: the route reached its cap of 40 passes with one M2
-       short at (116.33, 157.75) um between two input pins of an AO221x1,
+       short at (116.33, 157.75) um, inside an AO221x1, between the nets
+       of two of its input pins,
        in a cluster of AO32x1 and AO221x1 cells under the M5 strap pair at
        x 115.80 to 116.11 um, whose via stacks reach the M2 rails of every
        row; the markers of passes 20 to 40 lie within a few microns of it.
