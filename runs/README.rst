@@ -79,6 +79,7 @@ signoff-8   03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -
 signoff-9   03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
 eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
 signoff-10  f4ad81a (ROB_DEPTH 64)  DR at its cap, 1 marker left     -41.25    -4.13     n/a      0         1    n/a      30,023
+eco-6       f4ad81a (ROB_DEPTH 64)  ECO with cells, reroute failed   -9.98     -0.162    n/a      3 (ECO)   n/a  n/a      30,078
 ==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -254,6 +255,11 @@ The records:
   detailed route ended at its cap of 40 passes with one M2
   short left, after 12,491 s; the swap ECO -91.1 to -49.1 ps with 28 slew
   pins; no finish or sign-off in its session.
+* ``eco-6.rst``: repair with new cells on signoff-10's extraction: -9.98
+  ps, no slew pin; wires off the 2,811 changed nets alone; the detailed
+  route of those nets routed every net again over the kept wires while
+  their guides stayed (2.35 million markers), and with the guides cleared
+  it ran out of a 24 GB cap.
 * ``far-spread-2.rst``: far throughput with spread read latencies at
   ``ROB_DEPTH`` 64, 96 and 128: 2.95 to 4.16 B/cycle at 64, 2.62 to 2.74 at
   96 and 128.

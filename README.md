@@ -250,7 +250,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
 | `make route ROUTE_ITERATIONS=N` | The detailed route with at most N repair passes (40 by default; a marker left fails the sign-off's routing check) |
-| `make eco-cells` | A trial outside `make signoff`: repair with new cells on the extracted routed database, then a whole global and detailed route of the result (runs/eco-5.rst) |
+| `make eco-cells` | A trial outside `make signoff`: repair with new cells on the extracted routed database, wires taken off the changed nets alone, their global routes, and a detailed route of those nets in a session of its own; not yet run to its end (runs/eco-5.rst, runs/eco-6.rst) |
 
 `build/` is a scratch folder; every result is rebuilt by `make` from the
 committed files.
