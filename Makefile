@@ -121,9 +121,12 @@ $(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
 	  || { tail -40 $(@D)/reroute.log; exit 1; }
 	cat $(@D)/time_reroute.txt
 
-# Threshold swaps on the extraction of the detailed route
+# Threshold swaps on the extraction of the detailed route, or of the trial
+# with new cells (ECO_SOURCE=eco_cells)
+ECO_SOURCE ?= route
+export ECO_SOURCE
 eco: $(BUILD)/eco/$(DESIGN).odb
-$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/$(ECO_SOURCE)/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }

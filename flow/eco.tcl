@@ -18,7 +18,12 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 # Passes of swaps, each on the paths that still fail
 set eco_passes 6
-read_db $build_dir/route/$design.odb
+# the detailed route, or the trial with new cells (ECO_SOURCE eco_cells)
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+if {$source_stage ni {route eco_cells}} {
+  error "ECO_SOURCE must be route or eco_cells, not $source_stage"
+}
+read_db $build_dir/$source_stage/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow
