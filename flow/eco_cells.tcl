@@ -19,6 +19,26 @@ set step $::env(ECO_STEP)
 if {$step eq "reroute"} {
   read_db $out_dir/repaired.odb
   set block [ord::get_db_block]
+  # the nets listed in flow/eco_reroute_nets.txt lose their wires and keep
+  # the guides of the routing stage
+  set listed 0
+  set file [open [file join [file dirname [info script]] eco_reroute_nets.txt]]
+  while {[gets $file line] >= 0} {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength [$net getGuides]]} {
+      error "eco_reroute_nets.txt names $name, which is no net with guides"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr listed
+  }
+  close $file
+  puts "Listed nets to route again: $listed"
   # Nets that kept their wires lose their guides, so that the router
   # assigns tracks to the unwired nets alone: with the guides kept it
   # routed every net again over its own wires (eco-6, attempt 1)
