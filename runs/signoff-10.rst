@@ -25,6 +25,11 @@ Detailed route           12,491      38.3 GB   1 marker after the cap of 40 pass
 ECO (swap, apply)        889, 36     15.7 GB   -91.1 ps on the extraction, 28 slew pins;
                                                2,698 swaps: -49.1 ps, TNS -0.576 ns, hold
                                                within ``clk`` -14.7 ps (flow's figures)
+Finish, GDS              250, 19     5.7 GB    in a later session, from the ECO's database
+Views                    about 450   2.6 GB    seven sessions, one a corner or mode
+Sign-off                 3,500                 SIGNOFF FAIL (routing, lvs); open: slack,
+                                               electrical
+Own checks               about 500             all pass
 =======================  ==========  ========  ==============================================
 
 The early sign-off on the global placement (``signoff run --early``) passed
@@ -52,7 +57,51 @@ The swap ECO on the extraction of the routed database took setup from
 -91.1 ps to -49.1 ps (signoff-9: -80.0 to -18.5 ps) and left 28 slew pins
 (signoff-9: 8), the worst the scan-enable pin of the clock-gate copy
 ``_146324__copy_17`` at 382.6 ps. The session stopped during the finish
-stage, before the views and the sign-off, so this run has no sign-off
-verdict. The databases of every finished stage
-remain in the run's build folder.
+stage.
+
+Finish and sign-off
+-------------------
+
+The next session continued the same build folder from the ECO's database:
+the clone was moved to 491a800, whose flow scripts for the ECO, finish and
+views have the content of f4ad81a's (only the bench and documents
+differ), the half-written final folder was taken away, and ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 CPUS=0-7`` ran finish, GDS, views,
+sign-off and the own checks (from 02:34).
+
+``SIGNOFF FAIL fhc (not signed off): 24 passed; failed: routing, lvs; open:
+slack, electrical`` (summary in ``signoff-10.txt``, the worst paths in
+``signoff-10-paths.txt``). Every check that passed in signoff-9 passes
+again except ``routing`` and ``lvs``: lock, size, structure, bench,
+placement, design, equiv, coverage, crossings, grid, mutants, gatesim,
+rtl, drc, parasitics, power, corners, ir, macros, exceptions, clocks,
+constrained, sdc and goals.
+
+==========================  ==================================================
+Figure                      signoff-10
+==========================  ==================================================
+Setup, func, SS             -33.2 ps on 38 of 39,414 endpoints (TNS -0.418 ns),
+                            from the copy unit's ``m_low_select[2]`` through a
+                            BUFx2 on 24 loads (183 ps slew) to the near
+                            history's ``out_tdata[81]``
+Hold, func                  FF -14.7 ps (82 endpoints), TT -6.0 ps (17), SS
+                            -5.8 ps (1, from the input ``scan_in[11]``)
+Hold, shift                 FF -14.7 ps (82), TT -6.0 ps (17), SS -6.1 ps (1)
+Slew                        9 pins over 320 ps at SS and TT, 28 at FF, in both
+                            modes; worst ``_146324__copy_17/SE`` 382.6 ps at FF
+Routing, LVS                the detailed route's M2 short between ``_009122_``
+                            and ``_011581_`` at (116.35, 157.76) um; an M4
+                            end-of-line keep-out and spacing miss between VDD
+                            and ``net21599`` at (132.30, 121.76) um, which the
+                            router's own check did not report
+Static drop                 VDD 2.37% (16.6 mV), VSS 1.83% (12.8 mV), on the 72
+                            points of each rail derived from the 50 um bump
+                            grid
+==========================  ==================================================
+
+The worst hold paths are scan connections with no cell between two
+registers of the reorder buffer behind different clock-gate copies (54 ps
+apart at FF). The own checks pass on the final database: ``check-scan``
+(16 chains of 1,102 or 1,103 flops, 17,634 flops, shifted bit-exactly),
+``check-xprop``, ``check-vt`` (SLVT 9.9%) and ``check-floorplan-final``.
 

@@ -1,6 +1,6 @@
 name,figure,value
 fhc,bench_commit_waits,0
-fhc,bench_cycles,28102
+fhc,bench_cycles,28100
 fhc,bench_far_bytes_per_cycle,9.15
 fhc,bench_far_hit_latency_cycles,9
 fhc,bench_far_literal_stall_cycles,0
@@ -20,15 +20,16 @@ fhc,bench_near_reads_in_flight,0
 fhc,bench_near_response_stall_cycles,0
 fhc,bench_near_sequence_stall_cycles,1496
 fhc,bench_near_window_cycles,2000
-fhc,cell_area_um2,16701.9
+fhc,bench_rready_low_cycles,3
+fhc,cell_area_um2,16678.1
 fhc,core_area_um2,52161.4
 fhc,die_area_um2,54195.6
 fhc,excepted_endpoints,0
-fhc,exceptions,2
-fhc,hold_slack_ns,-0.011353
+fhc,exceptions,1
+fhc,hold_slack_ns,-0.014719
 fhc,period_ns,0.9375
-fhc,power_mw,117.636
-fhc,setup_slack_ns,-0.018523
-fhc,synth_cells,92265
-fhc,timed_endpoints,79526
-fhc,wire_length_um,1.2672e+06
+fhc,power_mw,117.585
+fhc,setup_slack_ns,-0.033214
+fhc,synth_cells,92461
+fhc,timed_endpoints,99350
+fhc,wire_length_um,1.26519e+06
