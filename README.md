@@ -11,7 +11,7 @@ the design in [doc/plan.rst](doc/plan.rst), the reviews of the plan and of
 the routed design in [doc/design_review.rst](doc/design_review.rst), and
 what the top level needs in [doc/integration.rst](doc/integration.rst).
 
-![routed layout of release 1.0 (signoff-9, commit fc919b0)](runs/img/route.png)
+![routed layout of signoff-10 (RTL of f4ad81a, final database)](runs/img/route-signoff-10.png)
 
 **Release 1.0 is commit fc919b0. The block is not signed off.** Its release
 run, signoff-9, is `make signoff` on a clean clone of that commit
@@ -28,7 +28,7 @@ checks (one control mutant survives), and the bench passed on its netlist
 too. Every timing and power figure rests on the SRAMs' typical-only views
 and is an estimate.
 
-**Main has moved on from release 1.0, and its layout is not finished.**
+**Main has moved on from release 1.0, and its layout fails sign-off.**
 The RTL was changed after the freeze to mend four design faults, each with
 a bench test that fails on the RTL of release 1.0 (a2118ef and f4ad81a):
 a restart after a frame closed by an empty last sequence left every later
@@ -41,15 +41,26 @@ stated bump grid (`make supply-points`). On the RTL of main the bench
 passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
 the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
 the one of release 1.0). CI passed on a clean clone of e592896 with an
-empty HOME in 800 s on seven cores. The release run of these changes,
-signoff-10 ([runs/signoff-10.rst](runs/signoff-10.rst)), placed and routed a clean clone of f4ad81a: placement -3.20 ps,
-tree -11.91 ps and routing stage -41.25 ps (TNS -4.13 ns, against -29.44
-ps in release 1.0), and its detailed route stopped at its cap of 40 passes
-with one M2 short left (12,491 s, where signoff-9 needed 14 passes to
-none). The swap ECO took setup on the extraction from -91.1 to -49.1 ps with 28
-slew pins left (release 1.0: -18.5 ps and 8 pins), and the session stopped
-in the finish stage, so the mended design has no sign-off verdict yet. Until a run of them signs off, the layout figures below are those of
-release 1.0 and of its older RTL.
+empty HOME in 800 s on seven cores.
+
+The layout of these changes is signoff-10
+([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
+placed, routed and swap-ECOed, then finished and signed off with the flow
+of 491a800, whose scripts for those stages have the same content. The
+machine's `signoff` command gives `SIGNOFF FAIL` for `fhc`: 24 checks
+pass, `routing` and `lvs` fail, and `slack` and `electrical` are open.
+The detailed route stopped at its cap of 40 passes with one M2 short
+between `_009122_` and `_011581_` under a core strap pair (L17), and the
+sign-off's routing check also finds an M4 end-of-line miss between VDD and
+`net21599` that the router's own check did not report. Setup misses by
+33.2 ps at SS on 38 endpoints, hold by 14.7 ps at FF, and 28 scan-enable
+pins of clock-gate copies exceed the slew limit at FF (9 at SS and TT).
+`scan_en` meets its shift budget with 1.49 ns to spare at SS, the static
+drop on the bump-grid points is 2.37% on VDD and 1.83% on VSS, and the
+own checks pass on the final database. The layout figures below are
+signoff-10's. A repair with new cells on its extraction reaches -9.98 ps
+with no slew pin (eco-6, [runs/eco-6.rst](runs/eco-6.rst)), but a detailed
+route of only the nets that it changes has not yet run to its end.
 
 How closure got here: the routed design was first judged whole in
 signoff-2 (setup -471 ps, hold -70 ps, port skew 104 ps against 46.9 ps,
@@ -68,13 +79,13 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 | signoff-7 | a33d019 | stopped in the detailed route | | | |
 | signoff-8 | 8bc05de, continued at 9e88b01 | -18.5 ps (flow's figure) | -11.35 ps within `clk` (flow's figure) | 8 (flow's figure) | grid failed; the rest of the verdict was lost with the machine |
 | **signoff-9 (release 1.0)** | **fc919b0** | **-18.5 ps, 12 endpoints** | **-11.4 ps** | **8 / 8 / 8** | **slack, electrical** |
-| signoff-10 | f4ad81a (the four mends) | -49.1 ps after the swap ECO (flow's figure) | -14.7 ps within `clk` (flow's figure) | 28 (flow's figure) | stopped in the finish stage; the detailed route left one marker at its cap |
+| signoff-10 | f4ad81a (the four mends), finished at 491a800 | -33.2 ps, 38 endpoints | -14.7 ps | 9 / 9 / 28 | slack, electrical; routing and lvs failed on one M2 short and one M4 miss |
 
 ## Targets and results
 
-The layout figures come from signoff-9, the release run of fc919b0
-(release 1.0, with the RTL before the four mends), and the bench figures
-from the RTL of main, unless the row names another run, each with its record in [runs/](runs/).
+The layout figures come from signoff-10, the layout of the RTL of
+f4ad81a (the four mends), and the bench figures from the RTL of main,
+unless the row names another run, each with its record in [runs/](runs/).
 *place-10* is the placement of the frozen RTL on the committed floorplan,
 and *far-spread-2* the bench's spread-latency test at each depth. Everything rests on the
 SRAMs' typical-only Liberty views with a 10% derate, so every timing and
@@ -89,26 +100,26 @@ power figure is an estimate.
 | `m_axi_rready` low with a response waiting | at most 4 cycles (interface) | at most 3 in every bench run, five seeds | `rready_limit` in every run | met in the bench |
 | Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9, first at offset 5 from row byte 0, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
 | Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
-| Bench runs | all pass | 12 of 12 on the RTL of main; on release 1.0's synthesized and final netlists (gatesim 24 of 24) | `signoff run --only design,bench,coverage,mutants` on main; signoff-9 | met |
+| Bench runs | all pass | 15 of 15 on the RTL of main; 24 of 24 on signoff-10's synthesized and final netlists (gatesim) | `signoff run --only design,bench,coverage,mutants` on main; signoff-10 | met |
 | Coverage | 90% of lines and branches | 99.93% lines, 99.68% branches (not reached: `fhc_fetch.sv` 503, and 734, where both response slots wait for the line cache at once, which the one-cycle fill wait no longer lets happen in the bench) | the same run on main | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 97 (`fill_valid` without the done-queue limit, 96 in signoff-9) survives and is equivalent in every reachable state (a proof outside the repository) | the same run on main | met, one survivor |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 97 (`fill_valid` without the done-queue limit, 96 in signoff-9) survives; a proof outside the repository showed it equivalent on release 1.0's line cache, and it was not run again on main's | the same run on main | met, one survivor |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -18.5 ps at SS in `func` on 12 endpoints (TNS -0.068 ns), met at TT (+104.7 ps) and FF; hold -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps at TT, met at SS | signoff-9 | open |
-| Routing | no overflow, no open net | no overflow, no open net, no short, no router marker after 14 passes; 1,267,198 um of wire | signoff-9 | met |
-| Cells | about 50,000 (ceiling 100,000) | 92,265 synthesized, 112,080 standard cells in the final database | signoff-9 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 10.0% of the standard cells | signoff-9, `make check-vt` | met |
-| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 52.0% before placement, 57.6% in the final database | signoff-9 | met, frozen |
-| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, no instance and no shape on M1 to M4 or V1 to V4 inside it | signoff-9, `make check-floorplan-final` and `keepout.txt` | met |
-| Pin edges, macro orientation | as specified | all pass on the final database | signoff-9, `make check-floorplan-final` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,101 or 1,102 flops, all 17,630, shift simulated bit-exactly through every chain on the final database | signoff-9, `make check-scan` | met |
-| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-9 | met |
-| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 42.9 ps (SS), 32.4 ps (TT) and 26.6 ps (FF) of the mean; clock slew 42.5 ps at TT | signoff-9 | met |
-| Slew and capacitance | Liberty and 320 ps | 8 pins over at every corner and mode, the scan-enable pins of eight of the clock-gate copies `_145966__copy_11` to `_19` (up to 372 ps at FF); no capacitance miss | signoff-9 | open |
-| Static IR drop | at most 3% per rail | VDD 2.20% (15.4 mV), VSS 2.37% (16.6 mV), on feed points that did not follow one bump grid; not yet measured on the grid's points that the configuration now holds | signoff-9 | met on the old points, open on the new |
-| Power, typical corner, workload | (reported) | 117.6 mW, 89.3 mW of it in the SRAMs | signoff-9 | estimate |
-| Control outputs known after reset | no X | pass | signoff-9's synthesized netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass | signoff-9 | met |
-| DRC, LVS | no class beyond a stock block's | pass on the routed GDS | signoff-9 | met |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -33.2 ps at SS in `func` on 38 endpoints (TNS -0.418 ns), met at TT (+94.9 ps) and FF (+159.1 ps) and in `shift` (+1.49 ns at SS, `scan_en` to the scan-enable pins); hold -14.7 ps at FF on 82 endpoints in both modes, -6.0 ps at TT (17), -5.8 ps at SS (1, from `scan_in[11]`) | signoff-10 | open |
+| Routing | no overflow, no open net | no overflow and no open net, but one M2 short left by the detailed route at its cap of 40 passes and one M4 end-of-line and spacing miss to VDD; 1,265,194 um of wire | signoff-10 | failed |
+| Cells | about 50,000 (ceiling 100,000) | 92,461 synthesized, 111,541 standard cells in the final database | signoff-10 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 9.9% of the standard cells | signoff-10, `make check-vt` | met |
+| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 52.0% before placement, 57.6% in the final database | signoff-10 | met, frozen |
+| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, no instance and no shape on M1 to M4 or V1 to V4 inside it | signoff-10, `make check-floorplan-final` | met |
+| Pin edges, macro orientation | as specified | all pass on the final database | signoff-10, `make check-floorplan-final` | met |
+| Scan | 16 chains within one flop | 16 chains of 1,102 or 1,103 flops, all 17,634, shift simulated bit-exactly through every chain on the final database | signoff-10, `make check-scan` | met |
+| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-10 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 42.6 ps (SS), 32.7 ps (TT) and 27.2 ps (FF) of the mean; clock slew 38.8 ps at TT | signoff-10 | met |
+| Slew and capacitance | Liberty and 320 ps | 9 pins over at SS and TT and 28 at FF, in both modes, scan-enable pins of clock-gate copies (worst `_146324__copy_17/SE`, 382.6 ps at FF); no capacitance miss | signoff-10 | open |
+| Static IR drop | at most 3% per rail | VDD 2.37% (16.6 mV, at a clock delay buffer at (25.4, 145.5) um), VSS 1.83% (12.8 mV, at the tag macro `u_tags_high`), on the 72 points a rail of the 50 um bump grid | signoff-10 | met |
+| Power, typical corner, workload | (reported) | 117.6 mW, 89.3 mW of it in the SRAMs | signoff-10 | estimate |
+| Control outputs known after reset | no X | pass | signoff-10's synthesized netlist, `make check-xprop` | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass, 99,350 timed endpoints with `scan_en` timed in `shift` | signoff-10 | met |
+| DRC, LVS | no class beyond a stock block's | DRC passes; LVS fails on the one short | signoff-10 | DRC met, LVS failed |
 
 ## What is closed and what is open
 
@@ -120,42 +131,47 @@ tests for every review finding and for each of the four mends, coverage and
 mutants above their bars, constraints for both modes, and the flow through
 detailed routing, GDS and the hand-off package. The release run of fc919b0
 (signoff-9) passes 26 sign-off checks, among them routing, grid, static
-drop, clocks, DRC and LVS, and every own check. Every flow stage has a
-script and a make target, and the review of the routed design
+drop, clocks, DRC and LVS, and every own check. The layout of main's RTL
+(signoff-10) passes 24, among them the grid, the static drop on the
+bump-grid points, the clocks, DRC, and `slack`'s shift-mode setup with
+`scan_en` timed, and every own check. Every flow stage has a script and a
+make target, and the review of the routed design
 ([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
 e592896 with an empty HOME in 800 s on seven cores (`CPUS=8-14
 THREADS=7`, beside the layout run).
 
-Open, in order of work. First, the layout and sign-off of main's RTL and
-constraints (signoff-10, the detailed route at its cap with one M2 short, -49.1 ps and 28 slew pins after the ECO, no verdict yet). Then `slack` and `electrical`,
-which have each been missed by
-more than three release runs with different fixes (signoff-4 to signoff-9),
-so they stay in `signoff/pending` with their best figures, those of
-signoff-9:
+Open, in order of work. First, `routing` and `lvs` of signoff-10: one M2
+short that the detailed route left at its cap, in a cluster of AO32 and
+AO221 cells under a core strap pair whose via stacks reach every rail
+(L17), and one M4 end-of-line miss to VDD that the router's own check did
+not report. Both nets are listed for the detailed route of the ECO with
+new cells (`flow/eco_reroute_nets.txt` and the route's marker report).
+Then `slack` and `electrical`, which have each been missed by more than
+three release runs with different fixes (signoff-4 to signoff-10), so they
+stay in `signoff/pending` with signoff-10's figures and the best ones,
+those of signoff-9:
 
-- Setup at SS: -18.5 ps on 12 endpoints after the ECO, -80.0 ps on the
-  extraction before it, where the routing stage ended at -29.4 ps on its
-  global routes (1.1 scale). The worst path runs through 34 SLVT cells of
-  the fetch unit's line choice with no clock skew, and one NAND2x1 on it
-  drives 12.6 fF at a 151 ps slew. The ECO only swaps cells for their
-  twins of another threshold, since any cell it adds or resizes costs a
-  whole detailed route: the router of this OpenROAD routed 431 of 441 nets
-  again after one buffer was added to a routed example, in a new session
-  and in the session that had routed it (L12). A trial that repairs with
-  new cells on the extraction and then routes the whole block again
-  (`make eco-cells`, eco-5) reaches -8.67 ps with no slew pin and +5 ps
-  of hold before the reroute; the reroute did not finish in its session,
-  so it gives no routed figure yet.
-- Hold: -11.4 ps at FF on 35 endpoints in `func` and 71 in `shift`, -5.2 ps
-  at TT. The failing paths in the reports end at scan inputs, except two
-  in `shift` at TT from `s_axil_rready` and `s_axil_arvalid` (-3.0 and
-  -0.7 ps). The worst is a scan connection with no cell between the
-  registers, from an ungated register to one behind a clock gate that is
-  clocked 51 ps later at FF.
-- Slew: 8 scan-enable pins of clock-gate copies on one BUFx24 net of about
-  80 um, up to 372 ps against 320 ps. The design repair reads that net
-  under the limit on its own estimate, before and after the route.
+- Setup at SS: -33.2 ps on 38 endpoints in signoff-10 (-18.5 ps on 12 in
+  signoff-9), -91.1 ps on the extraction before the swap ECO, where the
+  routing stage ended at -41.25 ps on its global routes (1.1 scale). The
+  worst path runs from the copy unit's `m_low_select[2]` through a BUFx2
+  that drives 24 loads at a 183 ps slew to the near history's output
+  register. The ECO only swaps cells for their twins of another
+  threshold, since any cell it adds or resizes needs a detailed route
+  (L12). The ECO with new cells (`make eco-cells`, eco-5 and eco-6)
+  reaches -9.98 ps with no slew pin on signoff-10's extraction; its
+  detailed route of only the 2,811 nets that it changes routed every net
+  again while their guides stayed, and with those guides cleared it ran
+  out of memory at a 24 GB cap, so it gives no routed figure yet.
+- Hold: -14.7 ps at FF on 82 endpoints in both modes, -6.0 ps at TT (17)
+  and -5.8 ps at SS from the input `scan_in[11]` (signoff-9: -11.4 ps at
+  FF). The worst are scan connections with no cell between two reorder
+  buffer registers behind different clock-gate copies, 54 ps apart at FF.
+- Slew: 9 scan-enable pins of clock-gate copies at SS and TT and 28 at FF,
+  up to 382.6 ps against 320 ps (signoff-9: 8 pins, 372 ps). The design
+  repair reads those nets under the limit on its own estimate, before and
+  after the route.
 - Mutant 97 (`fill_valid` with the done-queue limit stuck open; 96 in
   signoff-9) survives
   the bench, and no test can catch it: a k-induction proof (SymbiYosys,
@@ -172,9 +188,9 @@ signoff-9:
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
-- Placed cells exceed 100,000: the final database holds 112,080
+- Placed cells exceed 100,000: signoff-10's final database holds 111,541
   standard cells with the tree, repair and hold cells; the synthesized
-  count (92,265) is within it.
+  count (92,461) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
   (9.15 B/cycle at `ROB_DEPTH` 64), but falls to 2.95 to 4.16 B/cycle with
   reads due 200 to 400 cycles after their request (bench test `far_spread`,
@@ -183,7 +199,7 @@ signoff-9:
   `ROB_DEPTH` 96 and 128, where a deeper window pins more lines and more
   are dropped and read again ([runs/far-spread-2.rst](runs/far-spread-2.rst);
   [doc/plan.rst](doc/plan.rst), "Line table and line states"). The test
-  runs by name, outside the twelve bench runs that the sign-off allows.
+  runs by name, outside the bench runs that the sign-off allows.
 - The near throughput of 32 B/cycle holds only while literal runs and near
   matches alternate. Near matches of 32 to 128 bytes with no literals give
   23.11 B/cycle, and literal-only sequences of 32 to 64 bytes 19.48 B/cycle,
@@ -205,8 +221,9 @@ signoff-9:
   keep-out except over the block's own M5 to M7 signal layers, which have
   no reserved corridor ([doc/integration.rst](doc/integration.rst)).
 - Flow weaknesses: the global-route parasitics read setup about 50 ps better than the
-  extraction; the detailed route's M3 marker under core strap pairs (L17)
-  did not recur in signoff-8 or signoff-9 but its cause is not fixed; the
+  extraction; the detailed route's markers under core strap pairs (L17)
+  came back in signoff-10 as the M2 short above, and their cause is not
+  fixed; the
   routing stage's incremental repair can stop on GRT-0183 (L19); and the
   useful-skew passes leave idle and dont_touch delay buffers that later
   steps mend (L18, L20).
@@ -222,10 +239,12 @@ and a `MANIFEST.txt` with a line on each file, the commit and the
 database. The models rest on the SRAMs' typical-only views and are
 estimates. [doc/integration.rst](doc/integration.rst) tells the top level
 how to place, power, clock, reset, test and time the block, with the
-figures of signoff-9 and of the package that it built, which was read for
-the notes ([runs/signoff-9.rst](runs/signoff-9.rst), "Views read"). No
-view is committed: `make views` on a clean clone of fc919b0 rebuilds the
-release's package in about five hours.
+figures of signoff-10 and of the package that it built. signoff-10's
+database fails routing and LVS, so its package is not a hand-off, and
+release 1.0's package (signoff-9, [runs/signoff-9.rst](runs/signoff-9.rst),
+"Views read") is the last one without a routing or LVS failure. No view is
+committed: `make views` on a clean clone of fc919b0 rebuilds the release's
+package in about five hours.
 
 ## Using the repository
 
