@@ -78,7 +78,7 @@ route-23    5531211 (copies)        select copies, stopped in GR     -38.3     -
 signoff-8   03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
 signoff-9   03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
 eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
-signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off FAIL: routing, lvs      -33.2     -0.418    -14.7    0         1    111,541  30,023
+signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off FAIL: routing, lvs      -33.2     -0.418    -14.7    0         3    111,541  30,023
 eco-6       f4ad81a (ROB_DEPTH 64)  ECO with cells, reroute failed   -9.98     -0.162    n/a      3 (ECO)   n/a  n/a      30,078
 ==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
