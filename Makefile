@@ -27,7 +27,7 @@ export RTL_FILES
 SDC := constraints/fhc.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all kit synth floorplan scan pdn place cts route eco finish views \
+.PHONY: all kit synth floorplan scan pdn place cts route eco reroute finish views \
 	signoff ci ci-flow eco-cells check-floorplan check-floorplan-final clock-report bench-far-spread supply-points early image image-route clean-flow
 
 all: place
@@ -121,18 +121,24 @@ $(BUILD)/eco_cells/$(DESIGN).odb: $(BUILD)/eco_cells/repaired.odb
 	  || { tail -40 $(@D)/reroute.log; exit 1; }
 	cat $(@D)/time_reroute.txt
 
-# Threshold swaps on the extraction of the detailed route, or of the trial
-# with new cells (ECO_SOURCE=eco_cells)
-ECO_SOURCE ?= route
-export ECO_SOURCE
+# Threshold swaps on the extraction of the detailed route
 eco: $(BUILD)/eco/$(DESIGN).odb
-$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/$(ECO_SOURCE)/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }
 	ECO_STEP=apply $(RUN) $(@D)/time_apply.txt $(OPENROAD) flow/eco.tcl > $(@D)/apply.log 2>&1 \
 	  || { tail -40 $(@D)/apply.log; exit 1; }
 	cat $(@D)/time.txt $(@D)/time_apply.txt
+
+# The nets of the detailed route's last markers and of
+# flow/eco_reroute_nets.txt routed again on the swap ECO's database
+reroute: $(BUILD)/reroute/$(DESIGN).odb
+$(BUILD)/reroute/$(DESIGN).odb: flow/reroute.tcl flow/eco_reroute_nets.txt $(FLOW_FILES) $(BUILD)/eco/$(DESIGN).odb
+	mkdir -p $(@D)
+	$(RUN) $(@D)/time.txt prlimit --as=$$(($(ROUTE_MEMORY_GB) << 30)) $(OPENROAD) flow/reroute.tcl > $(@D)/reroute.log 2>&1 \
+	  || { tail -40 $(@D)/reroute.log; exit 1; }
+	cat $(@D)/time.txt
 
 # final database, netlist and parasitics, then the GDS
 LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -141,7 +147,7 @@ LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS_FILES = $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 finish: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/reroute/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }

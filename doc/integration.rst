@@ -12,18 +12,23 @@ time it. The ports and registers are specified in *Interface of the
 far-history copy engine*, and the design in *Far-history copy engine: design
 plan*.
 
-These notes go with release 1.0 (commit fc919b0), and the block is not
-signed off. The figures below come from signoff-9, the release run of that
-commit from a clean checkout (RTL 03d2f9e, committed floorplan), and from
-the views that ``make views`` wrote in that run. Each figure names its
-source, and the table under Figures collects them, so that a later release
-can replace them in one place. Where signoff-2, the sign-off of an older
-database, differs, the text says so.
-
 The rules in these notes are those of the current RTL and constraints,
-which mend four faults of release 1.0 and time ``scan_en`` in shift mode.
-Their layout has not been signed off yet, so every layout figure here is
-still that of release 1.0.
+which mend four faults of release 1.0 (commits a2118ef and f4ad81a) and
+time ``scan_en`` in shift mode. The layout figures come from signoff-10,
+the layout of that RTL, and from the views that ``make views`` wrote in
+that run. Each figure names its source, and the table under Figures
+collects them, so that a later run can replace them in one place. Where
+signoff-9 or signoff-2 (the sign-off of an older database) differs, the
+text says so.
+
+signoff-10 fails sign-off on routing and LVS, and its slack and electrical
+checks are open. The detailed route stopped at its cap of 40 passes with
+one short on M2 between nets ``_009122_`` and ``_011581_`` at
+(116.35, 157.76) um, which fails both checks. The routing check also finds
+an M4 end-of-line keep-out and spacing miss between VDD and ``net21599`` at
+(132.30, 121.76) um. signoff-10's database is therefore not a usable
+hand-off, and the last released layout is still that of release 1.0
+(commit fc919b0, laid out in signoff-9). The block is not signed off.
 
 The package
 -----------
@@ -32,7 +37,7 @@ The package
 database and the files that the finish stage writes beside it. Its
 ``MANIFEST.txt`` lists every file with its size, the start of its SHA-256
 and a line on what it is, and names the commit and the database it was
-written from. Session logs go to ``logs/`` and are not part of the views.
+written from. The tools' logs go to ``logs/`` and are not part of the views.
 
 =================================  ===============================================  ======================================
 File                               Contents                                         Use at the top level
@@ -72,8 +77,8 @@ port the north edge, and the register interconnect, clocks, resets and scan
 the south edge. Every pin is one minimum-width shape 0.192 um deep at the
 edge. The vertical edges alternate M4 and M6 pin by pin, and the horizontal
 edges use M5. Pins stand in bit order over their spans. The table counts the
-pins of signoff-9's database (``pins.txt``), which has the committed
-floorplan.
+pins of signoff-10's database (``pins.txt``), which has the committed
+floorplan and places every pin where signoff-9's did.
 
 ======  ===========================================================  ====  =======  =======================
 Edge    Ports                                                        Pins  Layers   Span um (along the edge)
@@ -96,9 +101,10 @@ database had them at its east end). The neighbours should align their pins
 with the ``pins.txt`` of the package that they integrate against, not with
 this table.
 
-The macro plan is given for the same reason. In signoff-9's database, as in
-signoff-2's, the line cache stands in the north-east corner, the near history along the south
-edge, the literal staging at the west edge and the tags in the north-west.
+The macro plan is given for the same reason. In signoff-10's database
+(``macros.txt``), as in signoff-9's and signoff-2's, the line cache stands
+in the north-east corner, the near history along the south edge, the
+literal staging at the west edge and the tags in the north-west.
 
 Keep-out for the monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +121,7 @@ The abstract obstructs every layer over the whole block, except M1 to M4 and
 the implant layers inside the square, so the top level can place the monitor
 there as a fixed instance that overlaps the block's outline, and wire it
 below M5. The top level's placement check must accept that one overlap. The
-GDS of signoff-9's database has no shape on M1 to M4 or on V1 to V4 inside
+GDS of signoff-10's database has no shape on M1 to M4 or on V1 to V4 inside
 the square (``keepout.txt``).
 
 The monitor's supply can be taken from the block's M5 straps that cross the
@@ -129,16 +135,17 @@ feed-through pins. Either must be agreed before the next floorplan.
 Power
 -----
 
-The block's supply pins are its M9 straps. In signoff-9's database they are
+The block's supply pins are its M9 straps. In signoff-10's database they are
 vertical, 2.0 um wide and 7.2 um apart for each net, 39 for VDD and 39 for
 VSS, and run from y 2.151 to 187.929 um. VSS straps are centred at
 x = 3.66 + 7.2 k um and VDD straps at x = 6.66 + 7.2 k um, so each pair is
 1.0 um apart. Below them the block has horizontal M8 straps of the same
 width and pitch, 26 for each net, denser straps over the tag and literal
 macros, straps on M5 to M7 and rails on M1 and M2. The top level connects
-to the M9 straps only. These figures are read from signoff-9's database
-(``straps.txt``); signoff-2's database had 1.6 um straps every 21.6 um. The
-``straps.txt`` of each package gives the straps of its own database.
+to the M9 straps only. These figures are read from signoff-10's database
+(``straps.txt``) and are the same in signoff-9's, while signoff-2's database
+had 1.6 um straps every 21.6 um. The ``straps.txt`` of each package gives
+the straps of its own database.
 
 The static drop figure assumes that the die's bumps feed the straps in a
 fixed pattern, with bumps on a 50 um grid for each rail, VSS offset from VDD
@@ -159,14 +166,15 @@ VSS   32.46, 82.86, 133.26, 183.66, 226.86, 277.26  26.54, 32.54, 38.54; 76.54, 
                                                     138.54; 176.54, 182.54, 187.83
 ====  ============================================  ========================================================
 
-The drop has not yet been measured on these points. signoff-9 measured it
-on an earlier set of points, six columns a rail that did not follow one
-50 um grid, with the testbench's sustained workload (117.6 mW at the typical
-corner, 0.70 V, so about 168 mA a rail): 2.20% (15.4 mV) on VDD at the tag
-macro ``u_tags_high`` (63.0, 171.9 um), above the last VDD bump row, and
-2.37% (16.6 mV) on VSS at the tree buffer ``clkbuf_6_6_0_clk`` (47.1,
-103.1 um). The limit is 3% on each rail. signoff-2's database, with its
-sparser grid, dropped 3.60% and 3.55%.
+signoff-10 measured the drop on these points, with the testbench's
+sustained workload (117.6 mW at the typical corner, 0.70 V, so about 168 mA
+a rail). The drop peaks at 2.37% (16.6 mV) on VDD, at the clock delay buffer
+``clock_delay_324`` (25.4, 145.5 um), and at 1.83% (12.8 mV) on VSS, at the
+tag macro ``u_tags_high`` (63.0, 171.9 um). The limit is 3% on each rail.
+signoff-9 measured it on an earlier set of points, six columns a rail that
+did not follow one 50 um grid, and found 2.20% (15.4 mV) on VDD and 2.37%
+(16.6 mV) on VSS. signoff-2's database, with its sparser grid, dropped
+3.60% and 3.55%.
 
 The 3% is the block's own share of the die's drop. It is counted from ideal
 supplies at the points above, so the drop in the bumps, the package and
@@ -180,32 +188,33 @@ Clocks
 ------
 
 ``clk`` enters on the south edge at x 56.08 um on M5. One tree from it
-reaches every flop (17,630), the 2,081 copies of the synthesized clock gates,
-the 14 macros and the gate that makes ``cfg_clk``. The port budgets count
-from the mean arrival of the clock at the block's registers, so the top
-level must clock the partners' registers at the block's mean arrival, not at
-its pin. It therefore delivers ``clk`` to the pin earlier than its own
-register target by the insertion delay below, and any difference comes out
-of the port budgets.
+reaches every flop (17,634 in signoff-10), the 2,112 copies of the
+synthesized clock gates, the 14 macros and the gate that makes
+``cfg_clk``. The port budgets count from the mean arrival of the clock at
+the block's registers, so the top level must clock the partners' registers
+at the block's mean arrival, not at its pin. It therefore delivers ``clk``
+to the pin earlier than its own register target by the insertion delay
+below, and any difference comes out of the port budgets.
 
 ======  ==========================  ==========================  ========================
 Corner  Mean arrival, sign-off      Mean arrival from the pin   Clock-tree path of the
         (``clk``, ``cfg_clk``)      (``clk``, ``cfg_clk``)      model, ``clk`` rising
 ======  ==========================  ==========================  ========================
-SS      337.4 ps, 345.4 ps          313.9 ps, 321.9 ps          255.4 to 363.6 ps
-TT      254.5 ps, 259.5 ps          240.3 ps, 245.2 ps          197.3 to 283.5 ps
-FF      207.7 ps, 210.3 ps          198.2 ps, 200.9 ps          163.6 to 238.4 ps
+SS      339.0 ps, 348.7 ps          315.8 ps, 325.5 ps          267.6 to 359.5 ps
+TT      255.9 ps, 262.3 ps          242.1 ps, 248.4 ps          205.3 to 276.2 ps
+FF      209.0 ps, 212.9 ps          199.9 ps, 203.8 ps          169.7 to 228.7 ps
 ======  ==========================  ==========================  ========================
 
-The sign-off figures (signoff-9) count from the clock's source with the
+The sign-off figures (signoff-10) count from the clock's source with the
 constraints' BUFx4 driving the ``clk`` port. The figures from the pin
-(``clocks_*.txt`` and the models' clock-tree paths) take an ideal edge at the
-pin, which is what the models assume, so they are smaller by that driver's
-delay. The port registers of ``clk`` lie within 42.9 ps (SS), 32.4 ps (TT)
-and 26.6 ps (FF) of the mean, against a limit of 46.875 ps, and the clock
-slew at the registers is at most 42.5 ps at TT (signoff-9). The port
-register at that edge at every corner is the scan unit's ``started_q``,
-42.9 ps before the mean at SS, which leaves 4.0 ps of the limit.
+(``clocks_*.txt`` and the models' clock-tree paths, views of signoff-10)
+take an ideal edge at the pin, which is what the models assume, so they are
+smaller by that driver's delay. The port registers of ``clk`` lie within
+42.6 ps (SS), 32.7 ps (TT) and 27.2 ps (FF) of the mean, against a limit of
+46.875 ps, and the clock slew at the registers is at most 38.8 ps at TT
+(signoff-10). The port register at that edge at every corner is the flop
+``_124545_``, 42.6 ps before the mean at SS. In signoff-9 it was the scan
+unit's ``started_q``, 42.9 ps before the mean.
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
@@ -263,20 +272,21 @@ Scan
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` that the flow stitches by location after placement. The
-traced netlist of signoff-9's database (``scan_chains.txt``) gives:
+traced netlist of signoff-10's database (``scan_chains.txt``) gives:
 
 =========  ======  =========
 Chains     Length  Inverting
 =========  ======  =========
-0 to 13    1,102   no
-14, 15     1,101   yes
+0, 1       1,103   yes
+2 to 15    1,102   no
 =========  ======  =========
 
-All 17,630 flops are in chains. Chains 14 and 15 pass an odd number of
-inverters, so a bit leaves them inverted. The 2,081 clock gates and the 14
+All 17,634 flops are in chains. Chains 0 and 1 pass an odd number of
+inverters, so a bit leaves them inverted. The 2,112 clock gates and the 14
 SRAM macros are in no chain, and the macros have no test access of their
-own. The chains move with every new placement, so test patterns must be
-generated from the netlist of the package in use.
+own. The chains move with every new placement (in signoff-9's database the
+inverting chains were 14 and 15, of 1,101 flops each), so test patterns must
+be generated from the netlist of the package in use.
 
 Shift runs at 100 MHz with ``scan_en`` high. ``cfg_clken`` may be low, and
 the resets do not disturb the shift, since they act through the flops' data
@@ -323,19 +333,19 @@ mean clock edge, and an output budget the time that the partner needs before
 the next one. ``fhc_func.sdc`` and ``fhc_shift.sdc`` hold these budgets with
 the register nearest the mean as their reference pin, so they apply to the
 block's own netlist and parasitics only. Like the committed constraints they
-are in ps and fF and set no units, so they must be read in a session whose
+are in ps and fF and set no units, so they must be read by a timer whose
 first Liberty file is an ASAP7 cell library.
 
-The models carry one corner each and are read one corner to a session (or
+The models carry one corner each and are read one corner to a timer run (or
 scene), because with several corners loaded the fast model took the slow
 corner's clock to output. Each has one cell, ``fhc``, with the outline as
 its area, ``VDD`` and ``VSS`` as supply pins, no power data, and every arc
 related to the ``clk`` pin. The pin's clock-tree paths give the block's
 insertion delay, the input constraints are single values and the output
 delays are tables over the load from 2.88 to 184 fF. The arcs count from the
-pin, which the clock leaves about 314 ps before it reaches the registers at
-SS, so input hold values reach 265 ps and most setup values are negative
-there (views of signoff-9). A top-level tree that delivers ``clk`` early by the
+pin, which the clock leaves about 316 ps before it reaches the registers at
+SS, so input hold values reach 272 ps and most setup values are negative
+there (views of signoff-10). A top-level tree that delivers ``clk`` early by the
 insertion delay turns them back into the budgets above. The models include
 the block's derates but no clock uncertainty, so the top level adds its own.
 They are built with an ideal edge at each input, so they leave out the slew
@@ -374,49 +384,73 @@ Estimates and open items
 Every timing figure and model here is an estimate, because the SRAM macros
 have a typical Liberty view only, used at every corner with a 10% derate.
 The SRAM power views are the kit's estimates too (about 3.0 mW for each
-single-port macro and 5.9 mW for each 128x64 two-port macro in the
-workload), and the drop figures rest on them.
+single-port macro and 5.9 mW for each 128x64 two-port macro in the workload
+of signoff-10), and the drop figures rest on them.
 
-The block's sign-off configuration lists the checks that are still open.
-Their figures, from signoff-9, are:
+signoff-10 fails two checks of the block's sign-off configuration and
+leaves two open:
 
-==============  ========================================================================
-Check           signoff-9
-==============  ========================================================================
-slack           setup -18.5 ps at SS on 12 endpoints in functional mode, met at TT
-                and FF; hold -11.4 ps at FF (35 endpoints in functional mode, 71 in
-                shift) and -5.2 ps at TT, at scan inputs, and in shift mode at TT
-                -3.0 ps from ``s_axil_rready`` and -0.7 ps from ``s_axil_arvalid``
-electrical      8 pins over the 320 ps slew limit at every corner, the scan-enable
-                pins of eight clock-gate copies on one net; no capacitance miss
-==============  ========================================================================
+==========  ====================================================================
+Check       signoff-10
+==========  ====================================================================
+routing     Failed. One M2 short between ``_009122_`` and ``_011581_`` at
+            (116.35, 157.76) um, left by the detailed route at its cap of 40
+            passes, and one M4 end-of-line keep-out and spacing miss between
+            VDD and ``net21599`` at (132.30, 121.76) um, which the router's own
+            check did not report
+lvs         Failed on the same M2 short
+slack       Open. Setup -33.2 ps at SS on 38 endpoints in functional mode
+            (TNS -0.418 ns), met at TT and FF and in shift mode. Hold -14.7 ps
+            at FF (82 endpoints in each mode), -6.0 ps at TT (17) and, on one
+            endpoint from ``scan_in[11]``, -5.8 ps at SS in functional mode
+            and -6.1 ps in shift
+electrical  Open. 9 pins over the 320 ps slew limit at SS and TT and 28 at FF,
+            in both modes, all of them scan-enable pins of clock-gate copies
+            (worst ``_146324__copy_17/SE``, 382.6 ps at FF). No capacitance
+            miss
+==========  ====================================================================
 
-Routing, static drop, the grid and the clock checks pass in signoff-9.
-Most hold misses lie inside the block's scan chains and the slew misses on
-its scan-enable net, but the two in shift mode are port paths, so the
-shift budget of ``s_axil_rready`` and ``s_axil_arvalid`` is short by up
-to 3.0 ps at TT in this release. One
-integration item is open beyond these: the monitor's signals have no way
-out of the keep-out (see Keep-out for the monitor).
+The other 24 checks pass in signoff-10, static drop, the grid and the clock
+checks among them. In signoff-9, routing and LVS passed, and slack (setup
+-18.5 ps at SS, hold -11.4 ps at FF) and electrical (8 slew pins) were open.
+
+Most hold misses lie on scan connections inside the block and every slew
+miss is on a scan-enable net, but some misses are port paths. The inputs
+from ``out_tready`` miss setup at SS on six endpoints, so the budget of
+``out_tready`` is short by up to 28.5 ps in signoff-10. ``scan_in[11]``
+misses hold by 5.8 ps at SS (6.1 ps in shift mode) and ``scan_in[6]`` by
+2.1 ps at FF (2.6 ps in shift mode). The shift-mode hold misses of
+signoff-9 from ``s_axil_rready`` and ``s_axil_arvalid`` are met in
+signoff-10. One integration item is open beyond these: the monitor's
+signals have no way out of the keep-out (see Keep-out for the monitor).
 
 Figures
 -------
 
-=========================================  ==========================================  ================
-Figure                                     Value                                       Source
-=========================================  ==========================================  ================
-Outline                                    285.12 x 190.08 um                          signoff-9
-Keep-out                                   x and y 104.048 to 124.048 um               views of signoff-9
-M9 straps                                  2.0 um every 7.2 um a net, 39 a net         views of signoff-9
-Power, typical corner, workload            117.6 mW                                    signoff-9
-Static drop                                VDD 2.20%, VSS 2.37%                        signoff-9
-Mean clock arrival, sign-off               SS 337.4, TT 254.5, FF 207.7 ps             signoff-9
-Mean clock arrival from the pin            SS 313.9, TT 240.3, FF 198.2 ps             views of signoff-9
-Port register spread from the mean         SS 42.9, TT 32.4, FF 26.6 ps                signoff-9
-Scan chains                                14 of 1,102 and 2 of 1,101 flops            views of signoff-9
-Setup, hold                                -18.5 ps (SS), -11.4 ps (FF)                signoff-9
-=========================================  ==========================================  ================
+=========================================  ==============================================  ===================
+Figure                                     Value                                           Source
+=========================================  ==============================================  ===================
+Sign-off verdict                           FAIL: routing and lvs fail, slack and           signoff-10
+                                           electrical are open
+Outline                                    285.12 x 190.08 um                              signoff-10
+Keep-out                                   x and y 104.048 to 124.048 um                   views of signoff-10
+M9 straps                                  2.0 um every 7.2 um a net, 39 a net             views of signoff-10
+Power, typical corner, workload            117.6 mW                                        signoff-10
+Static drop                                VDD 2.37%, VSS 1.83%                            signoff-10
+Mean clock arrival, sign-off               SS 339.0, TT 255.9, FF 209.0 ps                 signoff-10
+Mean clock arrival from the pin            SS 315.8, TT 242.1, FF 199.9 ps                 views of signoff-10
+Port register spread from the mean         SS 42.6, TT 32.7, FF 27.2 ps                    signoff-10
+Clock slew at the registers                38.8 ps at TT                                   signoff-10
+Scan chains                                2 of 1,103 and 14 of 1,102 flops                views of signoff-10
+Setup, hold                                -33.2 ps (SS), -14.7 ps (FF)                    signoff-10
+Pins over the slew limit                   9 at SS and TT, 28 at FF                        signoff-10
+Routing faults                             one M2 short, one M4 miss to VDD                signoff-10
+=========================================  ==============================================  ===================
 
-signoff-9 is ``make signoff`` on a clean checkout of fc919b0, the commit of
-release 1.0. Its views were written by ``make views`` in that run from its
-final database, and read for these notes.
+signoff-10 is the layout of the current RTL. It was placed, routed and
+swap-ECOed from a clean checkout of f4ad81a, and then finished and judged by
+``make signoff`` with the flow of 491a800, whose scripts for those stages
+have the same content as f4ad81a's. Its views were written in that run from
+its final database, and read for these notes. signoff-9 is
+``make signoff`` on a clean checkout of fc919b0, the commit of release 1.0,
+and its database remains the last released layout.

@@ -4,9 +4,9 @@
 # changes and the extraction stays valid. The launching registers of the
 # paths that still fail follow, where hold leaves room. Then one cell on
 # each path that fails hold within clk takes its slower twin (SLVT to LVT,
-# LVT to RVT), where setup leaves room for it. Repair that adds or
-# moves cells needs a detailed route of the nets that it changes; it is a
-# trial outside the flow (flow/eco_cells.tcl, eco-5 and eco-6).
+# LVT to RVT), where setup leaves room for it. Repair that adds or moves cells is
+# not made here: the detailed router routes the whole block again after it,
+# and did not fit in memory beside the timer (eco-2).
 # ECO_STEP swap extracts, finds the swaps and writes them as a list;
 # ECO_STEP apply reads the routed database again, since extraction drops the
 # router's patches from the database in memory, and applies them.
@@ -18,12 +18,7 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 # Passes of swaps, each on the paths that still fail
 set eco_passes 6
-# the detailed route, or the trial with new cells (ECO_SOURCE eco_cells)
-set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
-if {$source_stage ni {route eco_cells}} {
-  error "ECO_SOURCE must be route or eco_cells, not $source_stage"
-}
-read_db $build_dir/$source_stage/$design.odb
+read_db $build_dir/route/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow
