@@ -34,6 +34,14 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+# nets of pins that an earlier try of this stage found without an access
+# point (DRT-1231), whose wires come off too
+set access_file $out_dir/access_nets.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  lappend names {*}[split [string trim [read $file]] \n]
+  close $file
+}
 set names [lsort -unique $names]
 puts "Nets to route again: [join $names {, }]"
 
@@ -57,7 +65,37 @@ foreach net [$block getNets] {
 }
 puts "Guides cleared on $cleared nets that keep their wires"
 
-detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40
+# A pin without an access point stops the router (DRT-1231), on nets that
+# keep their wires. Its net then loses its wires as well, and the stage
+# starts again from the swap ECO's database, at most five times.
+set route_messages ""
+if {[catch {tee -variable route_messages [list detailed_route -output_drc $out_dir/drc.rpt \
+    -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40]} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $route_messages -> pin_name]} {
+    error $message
+  }
+  set tries [expr {[info exists ::env(REROUTE_TRY)] ? $::env(REROUTE_TRY) : 1}]
+  if {$tries >= 5} {
+    error "DRT-1231 after $tries tries: $message"
+  }
+  regsub {/[^/]+$} $pin_name {} inst_name
+  set terminal [lindex [split $pin_name /] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $terminal] eq "NULL" || [[$inst findITerm $terminal] getNet] eq "NULL"} {
+    error "no net found for $pin_name"
+  }
+  set net_name [[[$inst findITerm $terminal] getNet] getName]
+  puts "Pin $pin_name has no access point; its net $net_name routes again"
+  set file [open $access_file a]
+  puts $file $net_name
+  close $file
+  set ::env(REROUTE_TRY) [expr {$tries + 1}]
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr
+  exit
+}
 check_antennas -report_file $out_dir/antennas.rpt
 report_design_area
 write_db $out_dir/$design.odb
