@@ -55,6 +55,17 @@ at 0 markers at 10% after 2 min 15 s, but at 18.1 GB; the run was capped
 at 24 GB beside the sign-off of signoff-10 and stopped out of memory
 before 20%.
 
+Attempt 3 (``flow/eco_cells.tcl`` of 766d827, in the flow's reroute step
+with the guides cleared and the whole memory cap of 44 GB) went the same
+way as attempt 1: no marker at 20% of the first pass (36.9 GB), then
+2,353,172 markers at 30% (43.6 GB), and it was stopped. The likely cause
+is the repair session itself: it extracts the routed database, which drops
+the router's patches from the database in memory (the reason why the swap
+ECO applies its swaps in a session of its own), and it then writes the
+database that the router reads. The reroute stage on signoff-10's swap ECO
+database, which no extraction has touched, stood at 22 markers at 30% of
+its first pass (signoff-10.rst). This was not checked further.
+
 So the trial gives no routed figure. What it shows: on signoff-10's
 extraction, repair with new cells reaches -9.98 ps with no slew pin,
 where the swap ECO ends at -49.1 ps with 28; a detailed route of the
