@@ -55,8 +55,8 @@ at 0 markers at 10% after 2 min 15 s, but at 18.1 GB; the run was capped
 at 24 GB beside the sign-off of signoff-10 and stopped out of memory
 before 20%.
 
-Attempt 3 (``flow/eco_cells.tcl`` of 766d827, in the flow's reroute step
-with the guides cleared and the whole memory cap of 44 GB) went the same
+Attempt 3 (the reroute step of ``flow/eco_cells.tcl`` of ec997d1, run by hand
+with the guides cleared, a 44 GB cap and nothing else running) went the same
 way as attempt 1: no marker at 20% of the first pass (36.9 GB), then
 2,353,172 markers at 30% (43.6 GB), and it was stopped. The likely cause
 is the repair session itself: it extracts the routed database, which drops
