@@ -56,7 +56,7 @@ at 24 GB beside the sign-off of signoff-10 and stopped out of memory
 before 20%.
 
 Attempt 3 (the reroute step of ``flow/eco_cells.tcl`` of ec997d1, run by hand
-with the guides cleared, a 44 GB cap and nothing else running) went the same
+with the guides cleared and a 44 GB cap) went the same
 way as attempt 1: no marker at 20% of the first pass (36.9 GB), then
 2,353,172 markers at 30% (43.6 GB), and it was stopped. The likely cause
 is the repair session itself: it extracts the routed database, which drops
