@@ -131,8 +131,9 @@ $(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(D
 	  || { tail -40 $(@D)/apply.log; exit 1; }
 	cat $(@D)/time.txt $(@D)/time_apply.txt
 
-# The nets of the detailed route's last markers and of
-# flow/eco_reroute_nets.txt routed again on the swap ECO's database
+# Trial, outside make signoff: the nets of the detailed route's last markers
+# and of flow/eco_reroute_nets.txt routed again on the swap ECO's database
+# (signoff-10, "Reroute of the marker nets")
 reroute: $(BUILD)/reroute/$(DESIGN).odb
 $(BUILD)/reroute/$(DESIGN).odb: flow/reroute.tcl flow/eco_reroute_nets.txt $(FLOW_FILES) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
@@ -147,7 +148,7 @@ LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS_FILES = $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 finish: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/reroute/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }

@@ -1,4 +1,4 @@
-# Reroute: the nets of the detailed route's last markers, and those listed
+# Trial reroute: the nets of the detailed route's last markers, and those listed
 # in flow/eco_reroute_nets.txt, lose their wires and are routed again on the
 # swap ECO's database. Every other net keeps its wires and loses its guides,
 # so that the router assigns tracks to the named nets alone. This session

@@ -105,3 +105,32 @@ apart at FF). The own checks pass on the final database: ``check-scan``
 (16 chains of 1,102 or 1,103 flops, 17,634 flops, shifted bit-exactly),
 ``check-xprop``, ``check-vt`` (SLVT 9.9%) and ``check-floorplan-final``.
 
+
+Reroute of the marker nets
+--------------------------
+
+``flow/reroute.tcl`` (``make reroute``) reads the swap ECO's database, which
+no extraction has touched, takes the wires off the nets of the detailed
+route's last markers and of ``flow/eco_reroute_nets.txt``, clears the
+guides of every other net, and runs the detailed router on eight threads.
+Each try spent about 6 minutes in pin access and held about 34 GB in the
+first pass.
+
+===========  =====  =================================================  ==================================
+Commit       Nets   First pass                                         End
+===========  =====  =================================================  ==================================
+4cfc3b3      3      no marker at 10%                                   DRT-1231 before 20%:
+                                                                       ``held_match_q[96]/SE``
+3c84138      4      22 markers at 30%, 61 at 60 and 70%                DRT-1231 after 70%:
+                                                                       ``buffer_data[221]/SE``
+(retry)      5      25 at 30%, 66 at 60 and 70%, 119 at 80 and 90%     DRT-1231 after 80%:
+                                                                       ``third[113]/D``
+===========  =====  =================================================  ==================================
+
+DRT-1231 is a pin without an access point, here on nets that had kept
+their wires. The stage then adds the pin's net to the rerouted nets and
+starts again (at most five tries), and each such net is now listed in
+``flow/eco_reroute_nets.txt``. The third try was stopped at its start to
+leave the memory to the sign-off below, so the reroute has not run to its
+end, and the markers that its first passes report were not seen repaired.
+The stage stays outside ``make signoff`` until it does.

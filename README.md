@@ -145,8 +145,10 @@ Open, in order of work. First, `routing` and `lvs` of signoff-10: one M2
 short that the detailed route left at its cap, in a cluster of AO32 and
 AO221 cells under a core strap pair whose via stacks reach every rail
 (L17), and one M4 end-of-line miss to VDD that the router's own check did
-not report. Both nets are listed for the detailed route of the ECO with
-new cells (`flow/eco_reroute_nets.txt` and the route's marker report).
+not report. A reroute of only those nets on the swap ECO's database
+(`make reroute`) stopped three times on pins without an access point
+(DRT-1231) on nets that had kept their wires, each now listed for the
+next try, and has not run to its end.
 Then `slack` and `electrical`, which have each been missed by more than
 three release runs with different fixes (signoff-4 to signoff-10), so they
 stay in `signoff/pending` with signoff-10's figures and the best ones,
@@ -269,6 +271,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
 | `make route ROUTE_ITERATIONS=N` | The detailed route with at most N repair passes (40 by default; a marker left fails the sign-off's routing check) |
+| `make reroute` | A trial outside `make signoff`: the nets of the detailed route's last markers and of `flow/eco_reroute_nets.txt` routed again on the swap ECO's database; not yet run to its end (runs/signoff-10.rst) |
 | `make eco-cells` | A trial outside `make signoff`: repair with new cells on the extracted routed database, wires taken off the changed nets alone, their global routes, and a detailed route of those nets in a session of its own; not yet run to its end (runs/eco-5.rst, runs/eco-6.rst) |
 
 `build/` is a scratch folder; every result is rebuilt by `make` from the
