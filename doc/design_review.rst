@@ -388,7 +388,10 @@ Each is followed to a run that shows the cause and the fix.
        in a session of its own routed every net again over the kept wires
        while their guides stayed (2.35 million markers at 30% of its first
        pass, 43.9 GB), and with those guides cleared it stood at no marker
-       at 10% but stopped at a 24 GB cap. Open.
+       at 10% but stopped at a 24 GB cap; at 44 GB it reached 2.35
+       million markers at 30% again. The repair session extracts before
+       it writes the router's database, and extraction drops the router's
+       patches, which is the likely cause (not checked further). Open.
    * - L13
      - 256 pins over the slew limit at SS after routing (signoff-3), where
        the routing stage's repair had left 61 on the global routes, mostly
@@ -467,7 +470,9 @@ Each is followed to a run that shows the cause and the fix.
        in a cluster of AO32x1 and AO221x1 cells under the M5 strap pair at
        x 115.80 to 116.11 um, whose via stacks reach the M2 rails of every
        row; the markers of passes 20 to 40 lie within a few microns of it.
-       Open.
+       A reroute of the marker nets alone on the swap ECO's database
+       (``make reroute``) stopped three times on DRT-1231 at pins of nets
+       that had kept their wires. Open.
    * - L18
      - The detailed route of the release run of 8bc05de stopped at once on
        DRT-0222: the output pins of ``clock_delay_314`` and
