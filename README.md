@@ -40,8 +40,8 @@ mode now times `scan_en`, and the static drop's supply points follow the
 stated bump grid (`make supply-points`). On the RTL of main the bench
 passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
 the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
-the one of release 1.0). CI passed on a clean clone of e592896 with an
-empty HOME in 800 s on seven cores.
+the one of release 1.0). CI passed on a clean clone of 6b8d04c with an
+empty HOME in about 1,040 s on seven cores.
 
 The layout of these changes is signoff-10
 ([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
@@ -138,8 +138,8 @@ bump-grid points, the clocks, DRC, and `slack`'s shift-mode setup with
 make target, and the review of the routed design
 ([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
-e592896 with an empty HOME in 800 s on seven cores (`CPUS=8-14
-THREADS=7`, beside the layout run).
+6b8d04c with an empty HOME in about 1,040 s on seven cores (`CPUS=8-14
+THREADS=7`, beside a sign-off run).
 
 Open, in order of work. First, `routing` and `lvs` of signoff-10: one M2
 short that the detailed route left at its cap, in a cluster of AO32 and
