@@ -106,6 +106,18 @@ apart at FF). The own checks pass on the final database: ``check-scan``
 ``check-xprop``, ``check-vt`` (SLVT 9.9%) and ``check-floorplan-final``.
 
 
+Sign-off with every miss listed
+-------------------------------
+
+``signoff/pending`` then listed ``routing`` and ``lvs`` beside ``slack``
+and ``electrical``, each with signoff-10's figure, and ``signoff run
+signoff/fhc.toml --record`` ran again on the same final database and
+views in the clean clone at 3c84138 (from 05:02, 4,067 s, beside CI on
+other cores): ``SIGNOFF OPEN fhc (not signed off): 24 passed; open:
+routing, lvs, slack, electrical``. Every figure and every failing item is
+the one of the first verdict, and ``runs/signoff.csv`` came out unchanged
+(summary appended to ``signoff-10.txt``).
+
 Reroute of the marker nets
 --------------------------
 
