@@ -78,7 +78,7 @@ route-23    5531211 (copies)        select copies, stopped in GR     -38.3     -
 signoff-8   03d2f9e (ROB_DEPTH 64)  release of 9e88b01, grid fail    -18.5     -0.11     -11.35   0         0    n/a      n/a
 signoff-9   03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -0.07     -11.4    0         0    112,080  30,043
 eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
-signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off FAIL: routing, lvs      -33.2     -0.418    -14.7    0         3    111,541  30,023
+signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off OPEN, one short         -33.2     -0.418    -14.7    0         3    111,541  30,023
 eco-6       f4ad81a (ROB_DEPTH 64)  ECO with cells, reroute failed   -9.98     -0.162    n/a      3 (ECO)   n/a  n/a      30,078
 ==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
@@ -256,8 +256,10 @@ The records:
   after 12,491 s; the swap ECO -91.1 to -49.1 ps with 28 slew pins;
   finished at 491a800: SIGNOFF FAIL (routing and lvs on the short and an
   M4 miss to VDD), open slack (-33.2 ps, hold -14.7 ps) and electrical (28
-  pins); static drop 2.37% and 1.83% on the bump-grid points; own checks
-  pass (summary in ``signoff-10.txt``, worst paths in
+  pins), and SIGNOFF OPEN with the same figures once ``signoff/pending``
+  listed routing and lvs too; static drop 2.37% and 1.83% on the bump-grid
+  points; own checks pass; the reroute of the marker nets stopped three
+  times on DRT-1231 (summary in ``signoff-10.txt``, worst paths in
   ``signoff-10-paths.txt``).
 * ``eco-6.rst``: repair with new cells on signoff-10's extraction: -9.98
   ps, no slew pin; wires off the 2,811 changed nets alone; the detailed
