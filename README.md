@@ -45,7 +45,7 @@ empty HOME in about 1,040 s on seven cores.
 
 The layout of these changes is signoff-10
 ([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
-placed, routed and swap-ECOed, then finished and signed off with the flow
+placed, routed and swap-ECOed, then finished and judged by the sign-off with the flow
 of 491a800, whose scripts for those stages have the same content. The
 machine's `signoff` command gave `SIGNOFF FAIL` for `fhc` (24 checks pass,
 `routing` and `lvs` fail, `slack` and `electrical` open), and, run again on
