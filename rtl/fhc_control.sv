@@ -129,8 +129,8 @@ module fhc_control
   logic [1:0]  head_way1;
   logic [4:0]  head_set0;
 
-  logic [31:6] commit_line;
-  logic        commit_stale_set;
+  logic [31:5] commit_row;
+  logic        commit_stale;
 
   fhc_scan u_scan (
     .clk             (clk),
@@ -147,8 +147,8 @@ module fhc_control
     .load_position   (load_position),
     .flushing        (flushing),
     .copy_idle       (copy_idle),
-    .commit_line     (commit_line),
-    .commit_stale_set(commit_stale_set),
+    .commit_row      (commit_row),
+    .commit_stale    (commit_stale),
     .lookup_read     (lookup_read),
     .lookup_set      (lookup_set),
     .compare_valid   (compare_valid),
@@ -213,8 +213,10 @@ module fhc_control
     .base              (base),
     .window_log2       (window_log2),
     .wr_commit_pos     (wr_commit_pos),
-    .commit_line       (commit_line),
-    .commit_stale_set  (commit_stale_set),
+    .restart_load      (load_position),
+    .start_pos         (start_pos),
+    .commit_row        (commit_row),
+    .commit_stale      (commit_stale),
     .m_axi_arvalid     (m_axi_arvalid),
     .m_axi_arready     (m_axi_arready),
     .m_axi_araddr      (m_axi_araddr),

@@ -14,9 +14,11 @@ module fhc_fetch
   input  logic [4:0]   window_log2,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  wr_commit_pos,
-  output logic [31:6]  commit_line,
-  input  logic         commit_stale_set,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         restart_load,
+  input  logic [31:5]  start_pos,
+  output logic [31:5]  commit_row,
+  output logic         commit_stale,
 
   // AXI4 read master
   output logic         m_axi_arvalid,
@@ -244,7 +246,6 @@ module fhc_fetch
   logic                    table_room_next;
 
   // port registers
-  logic [31:6]             commit_q;
   logic                    arvalid_q;
   logic [39:0]             araddr_q;
   logic [6:0]              arid_q;
@@ -278,8 +279,11 @@ module fhc_fetch
   logic                    candidate_send;
   logic [25:0]             line_distance;
   logic                    committed;
+  logic [31:5]             commit_q;
   logic                    commit_stale_q;
+  logic                    commit_stale_next;
   logic                    commit_moving;
+  logic [31:6]             commit_line_q;
   logic [31:0]             candidate_position;
   logic [39:0]             candidate_address;
 
@@ -605,10 +609,10 @@ module fhc_fetch
   end
 
   // Read candidate, loaded through the table's read port in one cycle and
-  // sent in a later one. Every line ends on a multiple of 64, so the low bits
-  // of the commit position cannot change the outcome and are not registered.
-  assign line_distance = commit_q - candidate_line_q;
-  assign committed = !commit_stale_q && !line_distance[25] && line_distance != '0;
+  // sent in a later one. Every line ends on a multiple of 64, so the commit
+  // position is compared by lines.
+  assign line_distance = commit_line_q - candidate_line_q;
+  assign committed = !line_distance[25] && line_distance != '0;
   assign candidate_lost_now = (lost_vector & candidate_select) != '0;
   assign candidate_send = candidate_valid_q && (candidate_lost_q ? candidate_lost_now : committed) && (!arvalid_q || m_axi_arready);
   assign candidate_load = !start_read && !candidate_send && want_valid && !(candidate_valid_q && candidate_entry_q == want_entry && candidate_lost_q == want_lost);
@@ -657,12 +661,18 @@ module fhc_fetch
     end
   end
 
-  // After a restart to another line, wr_commit_pos may still hold the old
-  // stream's end, which would pass for a position in the new range. The
-  // commit position is then stale until it changes line, which it does only
-  // when the writer moves it to START_POS.
-  assign commit_moving = wr_commit_pos[31:6] != commit_q;
-  assign commit_line = commit_q;
+  // When a restart ends, wr_commit_pos may still hold an old stream's value,
+  // which could pass for a position in the new range. Unless it already
+  // equals START_POS it is stale until it changes, which it does only when
+  // the writer moves it to START_POS. The old stream has been written by
+  // then, so a stale commit position counts as START_POS, and lines before
+  // the new stream's start can be read while the writer waits for its first
+  // beat.
+  assign commit_moving = wr_commit_pos[31:5] != commit_q;
+  assign commit_stale_next = restart_load ? wr_commit_pos[31:5] != start_pos
+                                          : commit_stale_q && !commit_moving;
+  assign commit_row = commit_q;
+  assign commit_stale = commit_stale_q;
 
   // AR channel and commit position registers
   always_ff @(posedge clk) begin
@@ -672,6 +682,7 @@ module fhc_fetch
       arid_q <= '0;
       commit_q <= '0;
       commit_stale_q <= 1'b0;
+      commit_line_q <= '0;
       fetch_event_q <= 1'b0;
     end else begin
       if (candidate_send) begin
@@ -681,8 +692,13 @@ module fhc_fetch
       end else if (m_axi_arready) begin
         arvalid_q <= 1'b0;
       end
-      commit_q <= wr_commit_pos[31:6];
-      commit_stale_q <= (commit_stale_q || commit_stale_set) && !commit_moving;
+      commit_q <= wr_commit_pos[31:5];
+      commit_stale_q <= commit_stale_next;
+      if (!commit_stale_next) begin
+        commit_line_q <= wr_commit_pos[31:6];
+      end else if (restart_load) begin
+        commit_line_q <= start_pos[31:6];
+      end
       fetch_event_q <= arvalid_q && m_axi_arready;
     end
   end

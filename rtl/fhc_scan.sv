@@ -27,9 +27,9 @@ module fhc_scan
   output logic         flushing,
   input  logic         copy_idle,
 
-  // writer commit position, by lines, and its hold after a restart
-  input  logic [31:6]  commit_line,
-  output logic         commit_stale_set,
+  // writer commit position, by rows, and whether it is still the old stream's
+  input  logic [31:5]  commit_row,
+  input  logic         commit_stale,
 
   // tags
   output logic         lookup_read,
@@ -168,6 +168,7 @@ module fhc_scan
   logic        drain_done;
   logic        writer_done_q;
   logic        writer_at_end;
+  logic        position_moves;
   logic        clear;
   logic        sequence_event_q;
   logic        offset_error_q;
@@ -454,15 +455,15 @@ module fhc_scan
   assign crossing_clear = head_valid && crossing && quiet && quiet_q;
   assign drain_done = flush_pending_q && !head_valid && quiet && quiet_q;
 
-  // A restart also waits until the writer has committed the stream up to the
-  // line of its end (writer_done_q, kept until the next sequence moves that
-  // end), since the writer moves wr_commit_pos into the new range only after
-  // that. If the writer is still in that line when the position is loaded,
-  // and the new range starts in another line, the fetch unit reads no line
-  // until wr_commit_pos moves.
-  assign writer_at_end = commit_line == position_q[31:6];
+  // A restart also waits until the writer has shown the position after the
+  // last beat (writer_done_q). The flag is kept until the position moves, so
+  // a restart with no beat since the last one ends at once, whatever the
+  // writer shows. A stale commit position is never taken for the end.
+  assign writer_at_end = !commit_stale && commit_row == position_q[31:5];
   assign flush_clear = drain_done && (!restart_pending_q || writer_done_q);
-  assign commit_stale_set = load_position && writer_at_end && start_pos[31:6] != position_q[31:6];
+  assign position_moves = !(flush_clear && restart_pending_q) && !crossing_clear
+                          && ((round_pending_q && position_q[4:0] != '0)
+                              || (emit && !started_q && (head.lit_len != '0 || head.match_len != '0)));
   assign clear = crossing_clear || flush_clear;
   assign flush_pending_next = (flush_pending_q && !flush_clear) || flush_request || restart_request;
 
@@ -475,7 +476,7 @@ module fhc_scan
       offset_error_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
-      writer_done_q <= !push && !flush_clear && (writer_done_q || (!head_valid && !started_q && !round_pending_q && writer_at_end));
+      writer_done_q <= !position_moves && (writer_done_q || (!head_valid && !started_q && !round_pending_q && writer_at_end));
       flush_pending_q <= flush_pending_next;
       restart_pending_q <= (restart_pending_q && !flush_clear) || restart_request;
       offset_error_q <= emit && !started_q && !no_match && zero_offset;
