@@ -476,7 +476,7 @@ module fhc_scan
       offset_error_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
-      writer_done_q <= !position_moves && (writer_done_q || (!head_valid && !started_q && !round_pending_q && writer_at_end));
+      writer_done_q <= !position_moves && (writer_done_q || writer_at_end);
       flush_pending_q <= flush_pending_next;
       restart_pending_q <= (restart_pending_q && !flush_clear) || restart_request;
       offset_error_q <= emit && !started_q && !no_match && zero_offset;
