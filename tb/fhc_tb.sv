@@ -366,6 +366,7 @@ module fhc_tb;
 
   int              out_ready_percent = 100;
   int              commit_lag = 0;
+  int              commit_jitter = 0;
   bit              compare_data = 1'b1;
   commit_t         commit_queue [$];
   longint unsigned out_beats_total = 0;
@@ -382,15 +383,21 @@ module fhc_tb;
   logic            out_last_held = 1'b0;
 
   // At a restart the writer commits the rest of the old stream with its
-  // usual lag, shows the old stream's end for at least one cycle and only
-  // then moves wr_commit_pos to the new start. From the end of the restart
-  // until that move the block may read no line.
+  // usual lag and shows the old stream's end for at least one cycle. It then
+  // moves wr_commit_pos to the new start at once, or with writer_first_beat
+  // set it keeps the old end until it commits the new stream's first beat.
+  // From the end of the restart until the block can see the move, only
+  // lines wholly before the new start may be read.
+  bit              writer_first_beat = 1'b0;
   bit              commit_move_pending = 1'b0;
   bit              row_move_pending = 1'b0;
-  bit              old_end_reached = 1'b0;
+  bit              old_end_reached = 1'b1;
   bit              ended_before_move = 1'b0;
+  bit              restart_watch = 1'b0;
   bit [31:0]       old_stream_end = '0;
   bit [31:0]       new_stream_start = '0;
+  bit [31:0]       commit_at_end = '0;
+  longint unsigned commit_changed_cycle = 0;
 
   // cycle in which the beat of timed_row is taken, for the latency probes
   bit              timed_armed = 1'b0;
@@ -440,7 +447,7 @@ module fhc_tb;
       row_move_pending = 1'b0;
     end
     model.dram.write_row(model.address_of(position), out_tdata, out_tkeep);
-    commit.due = cycle + commit_lag;
+    commit.due = cycle + commit_lag + ((commit_jitter > 0) ? $urandom_range(commit_jitter) : 0);
     commit.value = position + 32;
     commit_queue.push_back(commit);
     row_end = position + 32;
@@ -454,13 +461,22 @@ module fhc_tb;
     end
   endfunction
 
-  // called once the RESTART write has been answered
+  // Called once the RESTART write has been answered. The writer that moves
+  // with the first beat needs no move of its own: its row count jumps to the
+  // new start, so the first beat commits START_POS + 32. With no beat since
+  // the last restart or reset, the end that it showed then still counts.
   function automatic void writer_restart(bit [31:0] old_end, bit [31:0] start);
-    old_stream_end = old_end;
     new_stream_start = {start[31:5], 5'd0};
-    old_end_reached = 1'b0;
     ended_before_move = 1'b0;
-    commit_move_pending = 1'b1;
+    restart_watch = 1'b1;
+    if (!writer_first_beat) begin
+      old_stream_end = old_end;
+      old_end_reached = 1'b0;
+      commit_move_pending = 1'b1;
+    end else if (old_end != model.history_start) begin
+      old_stream_end = old_end;
+      old_end_reached = 1'b0;
+    end
     row_move_pending = 1'b1;
     if (writer_row == old_end[31:5]) begin
       writer_row = new_stream_start[31:5];
@@ -471,16 +487,31 @@ module fhc_tb;
   always @(posedge clk) begin
     commit_t commit;
     bit commit_held;
+    bit [31:0] commit_next;
     if (!rst_n) begin
       commit_queue.delete();
       wr_commit_pos <= '0;
+      commit_changed_cycle = cycle;
       writer_row = '0;
       out_waiting <= 1'b0;
       quiet_cycles = 0;
       commit_move_pending = 1'b0;
       row_move_pending = 1'b0;
       ended_before_move = 1'b0;
+      restart_watch = 1'b0;
+      old_stream_end = '0;
+      old_end_reached = 1'b1;
     end else begin
+      // A restart ends at the edge before seq_ready is first seen high
+      // again, and that edge must come after a whole cycle of the old end.
+      // The value may have stood since before the RESTART write.
+      if (restart_watch && seq_ready) begin
+        restart_watch = 1'b0;
+        if (!old_end_reached && !(wr_commit_pos == old_stream_end && commit_changed_cycle + 2 <= cycle))
+          fail($sformatf("restart ended (seq_ready high) with wr_commit_pos at %08h, before it had shown the old stream's end %08h for a cycle",
+                         wr_commit_pos, old_stream_end));
+      end
+
       if (started && out_waiting) begin
         if (!out_tvalid)
           fail("out_tvalid fell before its beat was taken");
@@ -503,21 +534,29 @@ module fhc_tb;
       out_keep_held <= out_tkeep;
       out_last_held <= out_tlast;
 
-      // commit, or move to the new stream
-      if (commit_move_pending && wr_commit_pos == old_stream_end) begin
-        old_end_reached = 1'b1;
-        wr_commit_pos <= new_stream_start;
-        commit_move_pending = 1'b0;
+      // the block sees the move as a change of wr_commit_pos[31:5]
+      if (ended_before_move && wr_commit_pos[31:5] != commit_at_end[31:5])
         ended_before_move = 1'b0;
+      if (!old_end_reached && wr_commit_pos == old_stream_end)
+        old_end_reached = 1'b1;
+
+      // commit, or move to the new stream; the old end is held for a cycle
+      commit_next = wr_commit_pos;
+      if (commit_move_pending && old_end_reached) begin
+        commit_next = new_stream_start;
+        commit_move_pending = 1'b0;
       end else begin
         commit_held = 1'b0;
         while (commit_queue.size() > 0 && commit_queue[0].due <= cycle && !commit_held) begin
           commit = commit_queue.pop_front();
-          wr_commit_pos <= commit.value;
-          if (commit_move_pending && commit.value == old_stream_end)
+          commit_next = commit.value;
+          if (!old_end_reached && commit.value == old_stream_end)
             commit_held = 1'b1;
         end
       end
+      if (commit_next != wr_commit_pos)
+        commit_changed_cycle = cycle;
+      wr_commit_pos <= commit_next;
     end
     out_tready <= ($urandom_range(99) < out_ready_percent);
   end
@@ -556,6 +595,8 @@ module fhc_tb;
   logic [6:0]      ar_id_held = '0;
   bit [31:0]       ar_commit = '0;
   bit              ar_before_move = 1'b0;
+  bit [31:0]       ar_start = '0;
+  int unsigned     reads_before_move = 0;
   int unsigned     rready_low_cycles = 0;
   int unsigned     rready_limit = 4;
   int unsigned     response_wait_max = 0;
@@ -587,8 +628,10 @@ module fhc_tb;
   endfunction
 
   // The read must serve a line of an accepted far match, at its window
-  // address, and the line must lie below the commit position.
-  function automatic void check_line(bit [39:0] address, bit [31:0] commit);
+  // address, and the line must lie below the commit position. Between the
+  // end of a restart and the writer's move, the line must instead lie
+  // wholly before the new stream's start.
+  function automatic void check_line(bit [39:0] address, bit [31:0] commit, bit before_move, bit [31:0] start);
     bit [39:0] mask;
     bit [31:0] target;
     bit [31:0] window_lines;
@@ -611,12 +654,17 @@ module fhc_tb;
         line = far_active[i].first_line + distance[25:0];
         line_end = {line, 6'd0} + 32'd64;
         found = 1'b1;
-        if ($signed(commit - line_end) >= 0)
+        if (before_move && $signed(start - line_end) >= 0)
+          covered = 1'b1;
+        if (!before_move && $signed(commit - line_end) >= 0)
           covered = 1'b1;
       end
     end
     if (!found)
       fail($sformatf("read of line %010h, which no accepted far match needs", address));
+    else if (!covered && before_move)
+      fail($sformatf("read of line %010h after a restart, at or after START_POS %08h, with wr_commit_pos at %08h before the writer moved it",
+                     address, start, commit));
     else if (!covered)
       fail($sformatf("read of line %010h before wr_commit_pos (%08h) covers it", address, commit));
   endfunction
@@ -635,10 +683,9 @@ module fhc_tb;
       if (reads[i].address == m_axi_araddr)
         fail($sformatf("second read of line %010h while one is outstanding", m_axi_araddr));
     end
-    check_line(m_axi_araddr, ar_commit);
+    check_line(m_axi_araddr, ar_commit, ar_before_move, ar_start);
     if (ar_before_move)
-      fail($sformatf("read of line %010h after a restart, with wr_commit_pos at %08h before the writer moved it to %08h",
-                     m_axi_araddr, ar_commit, new_stream_start));
+      reads_before_move++;
     read.id = m_axi_arid;
     read.address = m_axi_araddr;
     read.due = cycle + read_latency - 1 + ((read_jitter > 0) ? $urandom_range(read_jitter) : 0);
@@ -747,6 +794,7 @@ module fhc_tb;
       if (m_axi_arvalid && !ar_waiting) begin
         ar_commit = wr_commit_pos;
         ar_before_move = ended_before_move;
+        ar_start = new_stream_start;
       end
       if (m_axi_arvalid && m_axi_arready) begin
         accept_read();
@@ -1307,21 +1355,32 @@ module fhc_tb;
 
   // The core loads the configuration at the end of a flush; a restart also
   // moves the stream. A restart may end only once wr_commit_pos has shown
-  // the old stream's end, which the writer reaches after its usual lag.
+  // the old stream's end, which the writer reaches after its usual lag. A
+  // flush that does not end fails once and returns with ended clear.
   task automatic wait_flush_end(bit restart, int limit = 4000);
+    bit ended;
+    wait_flush_end_within(restart, limit, ended);
+  endtask
+
+  task automatic wait_flush_end_within(bit restart, int limit, output bit ended);
     bit [31:0] status;
     string name;
     int guard;
     name = "flush";
     if (restart)
       name = "restart";
+    ended = 1'b0;
     guard = 0;
     do begin
       reg_read(REG_STATUS, status);
       guard++;
-      if (guard > limit)
-        fail($sformatf("%s did not end in %0d STATUS reads", name, limit));
+      if (guard > limit && status[STATUS_FLUSHING]) begin
+        fail($sformatf("%s did not end in %0d STATUS reads (STATUS %08h, seq_ready %0d, wr_commit_pos %08h, %0d reads outstanding)",
+                       name, limit, status, seq_ready, wr_commit_pos, reads.size()));
+        return;
+      end
     end while (status[STATUS_FLUSHING]);
+    ended = 1'b1;
     if (reads.size() != 0)
       fail($sformatf("flush ended with %0d reads outstanding", reads.size()));
     model.set_config(register_base, register_window);
@@ -1330,22 +1389,23 @@ module fhc_tb;
         fail($sformatf("restart ended with wr_commit_pos at %08h, before the old stream's end %08h",
                        wr_commit_pos, old_stream_end));
       model.restart(register_start);
-      ended_before_move = commit_move_pending;
+      commit_at_end = wr_commit_pos;
+      ended_before_move = wr_commit_pos[31:5] != new_stream_start[31:5];
     end
   endtask
 
-  task automatic flush_and_wait(bit restart);
+  task automatic flush_and_wait(bit restart, int limit = 4000);
     bit [31:0] old_end;
     old_end = model.position;
     reg_write(REG_CONTROL, restart ? CONTROL_RESTART : CONTROL_FLUSH);
     if (restart)
       writer_restart(old_end, register_start);
-    wait_flush_end(restart);
+    wait_flush_end(restart, limit);
   endtask
 
-  task automatic restart_at(bit [31:0] start);
+  task automatic restart_at(bit [31:0] start, int limit = 4000);
     reg_write(REG_START_POS, start);
-    flush_and_wait(1'b1);
+    flush_and_wait(1'b1, limit);
   endtask
 
   // Asserts rst_n and returns after the edge that samples it low, at which
@@ -1923,6 +1983,236 @@ module fhc_tb;
     commit_lag = 0;
   endtask
 
+  // Waits for every sequence to be accepted and every beat taken. A stream
+  // that makes no progress for limit cycles fails once and returns with
+  // done clear, so that a run with +keep_going can reset the core and go on
+  // to its next case.
+  task automatic wait_stream_within(string name, int limit, output bit done);
+    bit [31:0] status;
+    longint unsigned fetches_before;
+    longint unsigned progress;
+    int quiet;
+    fetches_before = fetches_total;
+    progress = accepted_total + out_beats_total + fetches_total;
+    done = 1'b0;
+    quiet = 0;
+    while (model.records.size() > 0 || model.expected.size() > 0 || reads.size() > 0) begin
+      @(negedge clk);
+      quiet++;
+      if (accepted_total + out_beats_total + fetches_total != progress) begin
+        progress = accepted_total + out_beats_total + fetches_total;
+        quiet = 0;
+      end
+      if (quiet > limit) begin
+        reg_read(REG_STATUS, status);
+        fail($sformatf("%s stopped: no sequence, beat or line read for %0d cycles, %0d sequences and %0d beats left, %0d line reads since the wait began (STATUS %08h, seq_ready %0d, wr_commit_pos %08h)",
+                       name, limit, model.records.size(), model.expected.size(), fetches_total - fetches_before,
+                       status, seq_ready, wr_commit_pos));
+        return;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  // waits until the writer has committed every beat taken so far
+  task automatic wait_committed(bit [31:0] expected_end);
+    int guard;
+    guard = 0;
+    while (commit_queue.size() > 0 || wr_commit_pos != expected_end) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("wr_commit_pos at %08h, expected %08h once every beat is committed", wr_commit_pos, expected_end));
+        return;
+      end
+    end
+  endtask
+
+  // Starts a case of the writer that moves with the first beat, with each
+  // beat committed 0 to 40 cycles after it is taken.
+  task automatic first_beat_case(string name);
+    phase(name);
+    core_reset();
+    writer_first_beat = 1'b1;
+    commit_lag = 0;
+    commit_jitter = 40;
+    read_latency = 100;
+    read_jitter = 0;
+  endtask
+
+  // After 20,000 literals and three frames of near and far matches, a
+  // RESTART while the stream is being output and, once it has ended, a
+  // second RESTART with no beat since (with_empty_frame puts a frame without
+  // bytes between them). The writer still shows the old end when the second
+  // restart is written, and moves only with the first beat after it, so the
+  // second restart must end without waiting for the writer.
+  task automatic restart_twice(bit with_empty_frame);
+    sequence_record_t record;
+    bit [31:0] first_end;
+    bit done;
+    int failures_before;
+    string name;
+    failures_before = failures;
+    name = with_empty_frame ? "two restarts with an empty frame between them" : "two restarts in a row";
+    first_beat_case({name, ", writer moving with the first beat"});
+    void'(add_sequence(20000, 0, 0, 1));
+    void'(add_sequence(40, 300, 17000, 0));
+    void'(add_sequence(20, 100, 64, 1));
+    void'(add_sequence(16, 200, 20000, 0));
+    void'(add_sequence(0, 150, 33, 1));
+    void'(add_sequence(30, 600, 19000, 0));
+    void'(add_sequence(10, 400, 1000, 0));
+    record = add_sequence(0, 200, 16400, 1);
+    first_end = model.position;
+    wait_accepted(record.index);
+    if (model.expected.size() == 0)
+      fail("stream already out when the first RESTART was written");
+
+    // first restart, while the stream is still being output
+    reg_write(REG_START_POS, 32'h000d_e140);
+    flush_and_wait(1'b1, 300);
+    phase($sformatf("stream ended at %08h, first restart ended with wr_commit_pos at %08h", first_end, wr_commit_pos));
+
+    if (with_empty_frame) begin
+      record = add_sequence(0, 0, 0, 1);
+      wait_accepted(record.index);
+      tick(20);
+      if (model.expected.size() != 0 || out_tvalid)
+        fail("a frame without bytes produced a beat");
+    end
+
+    // second restart, no beat since the first
+    reg_write(REG_START_POS, 32'h0019_ffc0);
+    flush_and_wait(1'b1, 200);
+    if (failures > failures_before) begin
+      core_reset();
+      return;
+    end
+    reg_expect(REG_POSITION, 32'h0019_ffc0, "POSITION after the second RESTART");
+
+    // near and far matches, the first ones from before the new start
+    void'(add_sequence(0, 80, 40000, 0));
+    void'(add_sequence(64, 100, 70, 0));
+    void'(add_sequence(16, 200, 300000, 0));
+    void'(add_sequence(0, 150, 16500, 0));
+    void'(add_sequence(2000, 300, 17000, 0));
+    void'(add_sequence(20000, 64, 18000, 0));
+    void'(add_sequence(5, 48, 100000, 1));
+    wait_stream_within({"first frame after ", name}, 3000, done);
+    if (!done) begin
+      core_reset();
+      return;
+    end
+    wait_committed(model.position);
+  endtask
+
+  // A stream that ends at 0x15a360 and is committed completely, then a
+  // restart to 0x1f6e80. The new stream's first sequence is a far match
+  // from 0x1eeaee, before the start: its three lines are read by the
+  // history rule before the writer moves, and the writer moves only with
+  // the beat that they make.
+  task automatic restart_far_first(bit [39:0] base, int unsigned window);
+    bit [31:0] source;
+    bit [31:0] line;
+    bit done;
+    int failures_before;
+    failures_before = failures;
+    write_base(base);
+    reg_write(REG_WINDOW_LOG2, window);
+    first_beat_case("far match before the start as the first sequence after a restart");
+    restart_at(32'h0015_a000, 100);
+    void'(add_sequence(800, 64, 100, 1));
+    wait_idle();
+    if (model.position != 32'h0015_a360)
+      fail($sformatf("old stream ends at %08h, expected 0015a360", model.position));
+    wait_committed(32'h0015_a360);
+
+    restart_at(32'h001f_6e80, 20);
+    if (failures > failures_before) begin
+      core_reset();
+      return;
+    end
+    reads_before_move = 0;
+    source = model.position - 32'd33682;
+    if (source != 32'h001e_eaee)
+      fail($sformatf("source at %08h, expected 001eeaee", source));
+    void'(add_sequence(0, 106, 33682, 1));
+    wait_stream_within("far match from before the start", 3000, done);
+    if (!done) begin
+      core_reset();
+      return;
+    end
+    for (line = {source[31:6], 6'd0}; $signed(line - (source + 32'd106)) < 0; line += 64)
+      if (reads_of(model.address_of(line)) != 1)
+        fail($sformatf("line of stream position %08h (address %010h) read %0d times, expected once",
+                       line, model.address_of(line), reads_of(model.address_of(line))));
+    if (reads_before_move != 3)
+      fail($sformatf("%0d line reads before the writer's move, expected the 3 lines of the match", reads_before_move));
+    wait_committed(32'h001f_6f00);
+
+    write_base(40'h0);
+    reg_write(REG_WINDOW_LOG2, 22);
+    core_reset();
+  endtask
+
+  // Mixed traffic with restarts while the stream is being output, in a row,
+  // after a frame without bytes, to lower positions and 2^31 or more ahead.
+  // After a restart to a lower position, a far match over its own literals
+  // reads the new start's line, which until the writer moves still lies
+  // below wr_commit_pos.
+  task automatic restart_mix();
+    mix_t mix;
+    sequence_record_t record;
+    bit [31:0] start;
+    int unsigned count;
+    bit done;
+    int failures_before;
+    failures_before = failures;
+    first_beat_case("mixed traffic and restarts, writer moving with the first beat");
+    mix = make_mix(40, 4, 120, 30, 10, 32'h0004_0000, 8);
+    read_jitter = 60;
+    start = 32'h0030_0000;
+    restart_at(start, 300);
+    reads_before_move = 0;
+    for (int round = 0; round < 12 && failures == failures_before; round++) begin
+      count = $urandom_range(200, 80);
+      if (round == 0)
+        void'(add_sequence(2048, 0, 0, 0));
+      if (round % 4 == 1)
+        void'(add_sequence(16400, 48, NEAR_LIMIT + 1, 0));
+      repeat (count)
+        void'(add_random(mix));
+      record = add_sequence(0, 0, 0, 1);
+      wait_accepted(record.index);
+      case (round % 4)
+        0: start = model.position - $urandom_range(32'h0008_0000, 32'h0000_1000);
+        1: start = model.position + 32'h8000_0000 + $urandom_range(32'h0100_0000);
+        2: start = model.position + $urandom_range(32'h0001_0000, 32'h40);
+        default: start = $urandom;
+      endcase
+      start[4:0] = '0;
+      restart_at(start, 300);
+      if (round % 3 == 1) begin
+        phase($sformatf("restart in a row to %08h", start + 32'h0002_0000));
+        restart_at(start + 32'h0002_0000, 300);
+      end else if (round % 3 == 2) begin
+        record = add_sequence(0, 0, 0, 1);
+        wait_accepted(record.index);
+        restart_at(start - 32'h0000_4000, 300);
+      end
+    end
+    if (failures > failures_before) begin
+      core_reset();
+      return;
+    end
+    repeat (100)
+      void'(add_random(mix));
+    end_frame();
+    wait_stream_within("mixed traffic after the last restart", 5000, done);
+    phase($sformatf("%0d line reads between the end of a restart and the writer's move", reads_before_move));
+    expect_errors(3'b000);
+  endtask
+
   // matches that read their own output, with the writer's commit lagging
   task automatic test_commit();
     bit [31:0] commit_waits;
@@ -1947,6 +2237,15 @@ module fhc_tb;
     restart_away(32'hffff_9c40);
     restart_away(32'h9000_9c40);
     expect_errors(3'b000);
+
+    restart_twice(1'b0);
+    restart_twice(1'b1);
+    restart_far_first(40'h5a_8040_0000, 20);
+    restart_mix();
+    writer_first_beat = 1'b0;
+    commit_jitter = 0;
+    read_latency = 300;
+    read_jitter = 0;
   endtask
 
   // Streams across 2^31 and 2^32 with far reads in flight. The history
