@@ -355,7 +355,7 @@ those of a ``BUFx4``. The port budgets are not in the models. The pins that
 the interface fixes or ignores have no arcs: the constant outputs
 ``m_axi_araddr[5:0]``, ``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``,
 ``s_axil_bresp`` and ``s_axil_rresp``, and the unread inputs
-``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``wr_commit_pos[5:0]``.
+``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``wr_commit_pos[4:0]``.
 
 The models cannot carry ``cfg_clk``, a clock made inside the block, so the
 AXI4-Lite registers appear as registers on ``clk``, clocked at every core

@@ -87,7 +87,8 @@ The writer stores each beat at DRAM address ``base + (32r mod W)``, where
 ``wr_commit_pos`` the position below which every byte is readable from DRAM.
 The block reads a 64-byte line from DRAM only when all of its bytes lie below
 ``wr_commit_pos`` (compared modulo 2\ :sup:`32`, as a signed difference), and
-waits otherwise. ``wr_commit_pos`` must never decrease, except through a wrap
+waits otherwise. After a restart, ``START_POS`` takes the place of
+``wr_commit_pos`` until the writer has moved it there (see ``CONTROL``). ``wr_commit_pos`` must never decrease, except through a wrap
 of 2\ :sup:`32`, a reset, or the move to ``START_POS`` after a restart (see
 ``CONTROL``).
 
@@ -323,16 +324,25 @@ registers before ``FLUSH``.
 
 Software writes ``RESTART`` only between frames, after the last sequence of a
 frame has been accepted. The writer goes on committing the beats of the old
-stream. Once ``wr_commit_pos`` has shown the position after the old stream's
-last beat for at least one ``clk`` cycle, the writer sets it to
+stream. Once ``wr_commit_pos`` has shown the position after the last beat
+before the restart for at least one ``clk`` cycle, the writer sets it to
 ``START_POS`` and counts up from there as it commits the new stream. It
 makes that move at the latest when it commits the new stream's first beat,
-and it may make it before the restart has ended. A restart ends only once
-``wr_commit_pos`` has reached the 64-byte line of the old stream's end, so
-the writer's lag adds to it. When ``START_POS`` lies in another line, the
-block then reads no line until ``wr_commit_pos`` has left that line, so a
-value of the old stream never passes for one of the new stream, whatever
-``START_POS`` is.
+and it may make it before the restart has ended. Restarts in a row with no
+beat between them share that last beat, and the writer moves to the last
+one's ``START_POS``. A writer that moves before a restart has ended may have
+moved to an earlier restart's ``START_POS`` first.
+
+A restart ends only once ``wr_commit_pos`` has shown the position after the
+last beat before it, so the writer's lag adds to it. When no beat has come
+out since an earlier restart ended, this has already happened, and the
+restart ends with its drain. If ``wr_commit_pos`` differs from
+``START_POS`` when the restart ends, the block takes it for a value of the
+old stream until it changes, and until then counts every byte before
+``START_POS`` as written and none from ``START_POS`` on. So a new stream
+whose first sequence copies from before its start reads its lines at once,
+and a value of the old stream never passes for one of the new stream,
+whatever ``START_POS`` is.
 
 The same drain and clear also happen by themselves when the stream position
 of the next sequence crosses a multiple of 2\ :sup:`31`, so that no line in

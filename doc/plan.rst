@@ -177,12 +177,15 @@ Drain and clear
   accepts nothing more until the ROB is empty, the copy unit is idle and every
   entry is ``FREE`` (no read outstanding). It then clears all valid bits.
   A flush or restart also loads the configuration, and a restart the
-  position. A restart also waits until ``wr_commit_pos`` has reached the
-  line of the stream's end, since the writer moves it to ``START_POS`` only
-  after that. When the new range starts in another line, the commit
-  position then counts as stale, and no line is read, until it changes
-  line, so an old-range value never passes for a new-range one. A crossing
-  changes no register, so the core keeps its configuration.
+  position. A restart also waits until ``wr_commit_pos`` has shown the row
+  after the last beat, since the writer moves it to ``START_POS`` only after
+  that. The scan keeps that condition until the stream position moves, so
+  a restart with no beat since the last one ends with its drain. If the
+  commit position is not ``START_POS`` when the restart ends, it is stale
+  until it changes, and the fetch unit compares lines with ``START_POS``
+  in its place. Lines before the new start are then read at once, and an
+  old-range value never passes for a new-range one. A crossing changes no
+  register, so the core keeps its configuration.
 
 Lines in flight are not given a way until they return, so the sets do not
 limit the reads in flight: 128 entries allow 128 lines in 305 cycles. Had a
