@@ -369,5 +369,6 @@ latency and one read address accepted a cycle. Other streams of literals and
 near copies are slower, at 64 and at 128 alike: near matches of 32 to 128
 bytes with no literals give about 23 bytes a cycle, and sequences of 32 to
 64 literal bytes with no match about 19.5 bytes a cycle. The far rate falls
-to about 3 bytes a cycle when the reads return 200 to 400 cycles after their
-request (2.95 to 4.16 at 64, and 2.62 to 2.74 at 96 and 128).
+when the reads return 200 to 400 cycles after their request, to about 3.0 to
+4.2 bytes a cycle at 64 and about 2.2 to 2.8 at 96 and 128, over streams of
+1,200 and 2,500 matches and several seeds each.

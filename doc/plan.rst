@@ -211,8 +211,10 @@ full block at ``ROB_DEPTH`` 64 the bench's ``far_spread`` test (``make
 bench-far-spread``: the workload's far stream of 1,200 48-byte matches with
 reads due 200 to 400 cycles after their request) gives 2.95 to 4.16 B/cycle
 over seeds 1 to 4, where 2,365 line reads fetch 1,927 distinct lines for
-seed 1. At 96 and 128 it gives 2.62 to 2.74 B/cycle, because the deeper
-window pins more lines and more are dropped and read again. The workload's
+seed 1, and the same stream lengthened to 2,500 matches gives 3.00 to 3.73
+over seeds 1 to 5. At 96 and 128 the two streams give 2.19 to 2.82 B/cycle,
+because the deeper window pins more lines and more are dropped and read
+again (about 1.7 reads a distinct line against 1.3 at 64). The workload's
 fixed 300-cycle latency gives 9.15 B/cycle at 64.
 
 Entry fields

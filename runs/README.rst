@@ -266,6 +266,10 @@ The records:
   route of those nets routed every net again over the kept wires while
   their guides stayed (2.35 million markers), and with the guides cleared
   it ran out of a 24 GB cap.
+* ``far-spread-3.rst``: the spread-latency stream lengthened to 2,500
+  matches, five seeds: 3.00 to 3.73 B/cycle at ``ROB_DEPTH`` 64, 2.19 to
+  2.82 at 96 and 128, where seed 1 holds ``m_axi_rready`` low for more than
+  4 cycles (as before the restart change).
 * ``far-spread-2.rst``: far throughput with spread read latencies at
   ``ROB_DEPTH`` 64, 96 and 128: 2.95 to 4.16 B/cycle at 64, 2.62 to 2.74 at
   96 and 128.

@@ -98,7 +98,7 @@ power figure is an estimate.
 | Near throughput, literal runs of 32 to 64 bytes each followed by a near match of 32 to 128 bytes, `ROB_DEPTH` 64 | at least 32 B/cycle | 32.00 on the RTL of main; 32.00 on the released netlist of 1.0 | `test=workload`; signoff-9 (gatesim) | met |
 | Near throughput, near matches of 32 to 128 bytes with no literals, `ROB_DEPTH` 64 and 128 | at least 32 B/cycle | 23.11 on the RTL | `test=near_only`, run by name | missed |
 | Near throughput, literal-only sequences of 32 to 64 bytes, `ROB_DEPTH` 64 and 128 | at least 32 B/cycle | 19.48 on the RTL | `test=literal_only`, run by name | missed |
-| Far throughput, 300-cycle reads, `ROB_DEPTH` 64 | at least 8 B/cycle | 9.15 on the RTL of main, 9.13 to 9.16 on the released netlist of 1.0 (four seeds); 2.95 to 4.16 with reads due 200 to 400 cycles after their request (`test=far_spread`, four seeds), 2.62 to 2.74 at `ROB_DEPTH` 96 and 128 | `test=workload`; signoff-9; far-spread-2 | met at 300 cycles |
+| Far throughput, 300-cycle reads, `ROB_DEPTH` 64 | at least 8 B/cycle | 9.15 on the RTL of main, 9.13 to 9.16 on the released netlist of 1.0 (four seeds); about 3.0 to 4.2 with reads due 200 to 400 cycles after their request (`test=far_spread`, streams of 1,200 and 2,500 matches, nine runs), about 2.2 to 2.8 at `ROB_DEPTH` 96 and 128 | `test=workload`; signoff-9; far-spread-2 and far-spread-3 | met at 300 cycles |
 | `m_axi_rready` low with a response waiting | at most 4 cycles (interface) | at most 3 in every bench run, five seeds | `rready_limit` in every run | met in the bench |
 | Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9, first at offset 5 from row byte 0, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
 | Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
@@ -196,13 +196,20 @@ those of signoff-9:
   standard cells with the tree, repair and hold cells; the synthesized
   count (92,461) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
-  (9.15 B/cycle at `ROB_DEPTH` 64), but falls to 2.95 to 4.16 B/cycle with
-  reads due 200 to 400 cycles after their request (bench test `far_spread`,
-  seeds 1 to 4, `make bench-far-spread` for seed 1), where 2,365 line reads
-  fetch 1,927 distinct lines for seed 1, and to 2.62 to 2.74 B/cycle at
-  `ROB_DEPTH` 96 and 128, where a deeper window pins more lines and more
-  are dropped and read again ([runs/far-spread-2.rst](runs/far-spread-2.rst);
-  [doc/plan.rst](doc/plan.rst), "Line table and line states"). The test
+  (9.15 B/cycle at `ROB_DEPTH` 64), but falls to about 3.0 to 4.2 B/cycle
+  with reads due 200 to 400 cycles after their request (bench test
+  `far_spread` with its stream of 1,200 matches and lengthened to 2,500,
+  nine seeds in all, `make bench-far-spread` for seed 1 of the shorter),
+  and to about 2.2 to 2.8 B/cycle at `ROB_DEPTH` 96 and 128, where a deeper
+  window pins more lines and more are dropped and read again
+  ([runs/far-spread-2.rst](runs/far-spread-2.rst),
+  [runs/far-spread-3.rst](runs/far-spread-3.rst);
+  [doc/plan.rst](doc/plan.rst), "Line table and line states").
+- At `ROB_DEPTH` 96 and 128, which are not built, seed 1 of the 2,500-match
+  spread stream holds `m_axi_rready` low for more than 4 cycles with a
+  response waiting (far-spread-3), on the RTL before and after the restart
+  change alike. Whether it is the case that the interface allows (a head
+  line in a set pinned full) was not checked. The test
   runs by name, outside the bench runs that the sign-off allows.
 - The near throughput of 32 B/cycle holds only while literal runs and near
   matches alternate. Near matches of 32 to 128 bytes with no literals give
