@@ -204,13 +204,13 @@ those of signoff-9:
   window pins more lines and more are dropped and read again
   ([runs/far-spread-2.rst](runs/far-spread-2.rst),
   [runs/far-spread-3.rst](runs/far-spread-3.rst);
-  [doc/plan.rst](doc/plan.rst), "Line table and line states").
+  [doc/plan.rst](doc/plan.rst), "Line table and line states"). The test
+  runs by name, outside the bench runs that the sign-off allows.
 - At `ROB_DEPTH` 96 and 128, which are not built, seed 1 of the 2,500-match
   spread stream holds `m_axi_rready` low for more than 4 cycles with a
   response waiting (far-spread-3), on the RTL before and after the restart
   change alike. Whether it is the case that the interface allows (a head
-  line in a set pinned full) was not checked. The test
-  runs by name, outside the bench runs that the sign-off allows.
+  line in a set pinned full) was not checked.
 - The near throughput of 32 B/cycle holds only while literal runs and near
   matches alternate. Near matches of 32 to 128 bytes with no literals give
   23.11 B/cycle, and literal-only sequences of 32 to 64 bytes 19.48 B/cycle,
