@@ -10,6 +10,8 @@ file mkdir $out_dir
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 if {$step eq "global"} {
   read_db $build_dir/cts/$design.odb
+} elseif {$step eq "global1"} {
+  read_db $out_dir/repaired1.odb
 } elseif {$step eq "global2"} {
   read_db $out_dir/repaired2.odb
 } else {
@@ -74,7 +76,7 @@ if {$step eq "global"} {
   puts "Keep-out obstructed on M1 to M4"
 }
 
-if {$step eq "global" || $step eq "global2"} {
+if {$step in {global global1 global2}} {
   # global route
   set_global_routing_layer_adjustment M2-M7 $route_adjustment
   # ROUTE_CONGESTION=allow lets a first pass go on with overflow
@@ -92,8 +94,8 @@ if {$step eq "global" || $step eq "global2"} {
   }
 }
 
-if {$step eq "global"} {
-  route_all $out_dir/congestion.rpt
+if {$step in {global global1}} {
+  route_all $out_dir/[expr {$step eq "global" ? "congestion.rpt" : "congestion_global1.rpt"}]
   estimate_parasitics -global_routing
   puts "After global route"
   report_worst_slack -max
@@ -102,8 +104,22 @@ if {$step eq "global"} {
 
   # repair on the global routes, and the moved cells routed again
   # Thousands of endpoints fail on the global routes, so repair works on
-  # all of them rather than the worst alone
-  repair_design
+  # all of them rather than the worst alone.
+  # The first design repair of the release run of 5b5efc9 stopped on
+  # GRT-0183 in its reroutes, which then followed -resistance_aware from the
+  # full route (L19). Its reroutes now go without it, and should the error
+  # come all the same, the repair stands where it stopped and the stage
+  # goes on in a new session (global1) that routes every net again.
+  if {$step eq "global"} {
+    grt::set_resistance_aware 0
+    if {[catch {repair_design} message]} {
+      puts "First design repair stopped: $message"
+      write_db $out_dir/repaired1.odb
+      set ::env(ROUTE_STEP) global1
+      exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr
+      exit
+    }
+  }
   repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations
 
   # Hold is not repaired here. The tree stage repairs it with each corner
@@ -197,7 +213,9 @@ if {$step eq "global2"} {
   # misses. The last round routes only the new buffers and the cells that
   # legalization moves: 33 slew pins to none, setup unchanged, 3 minutes on
   # route-17's database (route-18). Without -resistance_aware, which
-  # stopped an incremental route on GRT-0183 (route-11).
+  # stopped an incremental route on GRT-0183 (route-11); the full route
+  # above leaves it set.
+  grt::set_resistance_aware 0
   global_route -start_incremental
   repair_design -slew_margin 10
   detailed_placement -max_displacement {1500 300}
