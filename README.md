@@ -35,13 +35,20 @@ a restart after a frame closed by an empty last sequence left every later
 flush hanging; a restart to a lower position could read stale DRAM,
 because an old-range `wr_commit_pos` passed for a new-range one; a
 `CONTROL` write in the last cycle of a core reset acted after it; and a
-long far copy could hold `m_axi_rready` low for tens of cycles. The shift
+long far copy could hold `m_axi_rready` low for tens of cycles. Two more
+faults were mended at cbe794e and 5b5efc9, with a writer that moves
+`wr_commit_pos` to `START_POS` only as it commits the new stream's first
+beat: a second restart with no output beat since the first never ended,
+and a new stream whose first sequence copies from before its start never
+read its line. The `commit` run of the bench tests both, with an empty
+frame between the restarts too and with random restarts, and fails on the
+RTL before the mend. The shift
 mode now times `scan_en`, and the static drop's supply points follow the
 stated bump grid (`make supply-points`). On the RTL of main the bench
 passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
 the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
-the one of release 1.0). CI passed on a clean clone of 6b8d04c with an
-empty HOME in about 1,040 s on seven cores.
+the one of release 1.0). CI passed on a clean clone of f8a49a2 with an
+empty HOME in 715 s on five cores.
 
 The layout of these changes is signoff-10
 ([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
@@ -140,8 +147,8 @@ bump-grid points, the clocks, DRC, and `slack`'s shift-mode setup with
 make target, and the review of the routed design
 ([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
-6b8d04c with an empty HOME in about 1,040 s on seven cores (`CPUS=8-14
-THREADS=7`, beside a sign-off run).
+f8a49a2 with an empty HOME in 715 s on five cores (`CPUS=10-14
+THREADS=5`, beside a release run).
 
 Open, in order of work. First, `routing` and `lvs` of signoff-10: one M2
 short that the detailed route left at its cap, in a cluster of AO32 and
