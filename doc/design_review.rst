@@ -494,12 +494,20 @@ Each is followed to a run that shows the cause and the fix.
        GRT-0183 (heap underflow in the global router's 3D maze search)
        during the incremental design repair after the last full route.
      - Medium
-     - Not fixed. L16 catches the error in the second design repair of
-       the first session only; the incremental repair of the second
-       session reroutes without ``-resistance_aware`` already, and still
-       met the error on this database. A catch there would have to leave
-       the repair where it stopped and route every net again.
-     - route-23 (RTL of branch ``select-copies``). Open.
+     - The release run of 5b5efc9 met the same error in the first design
+       repair of the first session, on ``net35372``, whose reroutes
+       followed the full route's ``-resistance_aware``. Both design
+       repairs of that session and the incremental one now reroute
+       without it. The first repair is caught as L16 catches the second:
+       the stage writes ``repaired1.odb`` and goes on in a new session
+       (``global1``) that routes every net again and repairs timing from
+       there. The incremental repair of the second session is not caught.
+     - route-23 (RTL of branch ``select-copies``). signoff-11: the first
+       repair met GRT-0183 again on the same net without
+       ``-resistance_aware``; the new session took over and the stage ran
+       to its end (-73.16 ps at SS on the global routes, TNS -4.51 ns,
+       no slew pin, 1.1 scale). The cause in the router is not known.
+       Open for the incremental repair.
    * - L20
      - The sign-off of the release run of 9e88b01 (signoff-8) failed its
        grid check on 282 supply pins on no net.
