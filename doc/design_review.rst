@@ -472,7 +472,8 @@ Each is followed to a run that shows the cause and the fix.
        row; the markers of passes 20 to 40 lie within a few microns of it.
        A reroute of the marker nets alone on the swap ECO's database
        (``make reroute``) stopped three times on DRT-1231 at pins of nets
-       that had kept their wires. Open.
+       that had kept their wires. signoff-11 (RTL of 5b5efc9): 0
+       markers after 14 passes. Open, since the cause is not fixed.
    * - L18
      - The detailed route of the release run of 8bc05de stopped at once on
        DRT-0222: the output pins of ``clock_delay_314`` and
