@@ -12,24 +12,20 @@ time it. The ports and registers are specified in *Interface of the
 far-history copy engine*, and the design in *Far-history copy engine: design
 plan*.
 
-The rules in these notes are those of the current RTL and constraints,
-which mend four faults of release 1.0 (commits a2118ef and f4ad81a) and
-time ``scan_en`` in shift mode. The layout figures come from signoff-10,
-the layout of that RTL, and from the views that ``make views`` wrote in
-that run. Each figure names its source, and the table under Figures
+The rules in these notes are those of the current RTL and constraints.
+The RTL mends four faults of release 1.0 (commits a2118ef and f4ad81a) and
+two hangs of a restart (commits cbe794e and 5b5efc9), and the constraints
+time ``scan_en`` in shift mode. The layout figures come from the views that
+``make views`` wrote in signoff-11, the layout of that RTL. Each figure names its source, and the table under Figures
 collects them, so that a later run can replace them in one place. Where
 signoff-9 or signoff-2 (the sign-off of an older database) differs, the
 text says so.
 
-signoff-10 is not signed off. Its routing and LVS checks fail on the faults
-below, which the sign-off configuration now lists as open beside slack and
-electrical. The detailed route stopped at its cap of 40 passes with
-one short on M2 between nets ``_009122_`` and ``_011581_`` at
-(116.35, 157.76) um, which fails both checks. The routing check also finds
-an M4 end-of-line keep-out and spacing miss between VDD and ``net21599`` at
-(132.30, 121.76) um. signoff-10's database is therefore not a usable
-hand-off, and the last released layout is still that of release 1.0
-(commit fc919b0, laid out in signoff-9). The block is not signed off.
+signoff-11 is not signed off. Its sign-off ended ``SIGNOFF FAIL``, with
+routing, lvs and clocks failed and slack and electrical open. The figures
+of these checks, and its timing, drop and power figures, were not yet read
+for these notes. The last released layout is still that of release 1.0
+(commit fc919b0, laid out in signoff-9).
 
 The package
 -----------
@@ -78,8 +74,8 @@ port the north edge, and the register interconnect, clocks, resets and scan
 the south edge. Every pin is one minimum-width shape 0.192 um deep at the
 edge. The vertical edges alternate M4 and M6 pin by pin, and the horizontal
 edges use M5. Pins stand in bit order over their spans. The table counts the
-pins of signoff-10's database (``pins.txt``), which has the committed
-floorplan and places every pin where signoff-9's did.
+pins of signoff-11's database (``pins.txt``), which has the committed
+floorplan and places every pin where signoff-10's and signoff-9's did.
 
 ======  ===========================================================  ====  =======  =======================
 Edge    Ports                                                        Pins  Layers   Span um (along the edge)
@@ -102,8 +98,9 @@ database had them at its east end). The neighbours should align their pins
 with the ``pins.txt`` of the package that they integrate against, not with
 this table.
 
-The macro plan is given for the same reason. In signoff-10's database
-(``macros.txt``), as in signoff-9's and signoff-2's, the line cache stands
+The macro plan is given for the same reason. In signoff-11's database
+(``macros.txt``), as in signoff-10's, signoff-9's and signoff-2's, the line
+cache stands
 in the north-east corner, the near history along the south edge, the
 literal staging at the west edge and the tags in the north-west.
 
@@ -122,7 +119,7 @@ The abstract obstructs every layer over the whole block, except M1 to M4 and
 the implant layers inside the square, so the top level can place the monitor
 there as a fixed instance that overlaps the block's outline, and wire it
 below M5. The top level's placement check must accept that one overlap. The
-GDS of signoff-10's database has no shape on M1 to M4 or on V1 to V4 inside
+GDS of signoff-11's database has no shape on M1 to M4 or on V1 to V4 inside
 the square (``keepout.txt``).
 
 The monitor's supply can be taken from the block's M5 straps that cross the
@@ -136,15 +133,16 @@ feed-through pins. Either must be agreed before the next floorplan.
 Power
 -----
 
-The block's supply pins are its M9 straps. In signoff-10's database they are
+The block's supply pins are its M9 straps. In signoff-11's database they are
 vertical, 2.0 um wide and 7.2 um apart for each net, 39 for VDD and 39 for
 VSS, and run from y 2.151 to 187.929 um. VSS straps are centred at
 x = 3.66 + 7.2 k um and VDD straps at x = 6.66 + 7.2 k um, so each pair is
 1.0 um apart. Below them the block has horizontal M8 straps of the same
 width and pitch, 26 for each net, denser straps over the tag and literal
 macros, straps on M5 to M7 and rails on M1 and M2. The top level connects
-to the M9 straps only. These figures are read from signoff-10's database
-(``straps.txt``) and are the same in signoff-9's, while signoff-2's database
+to the M9 straps only. These figures are read from signoff-11's database
+(``straps.txt``) and are the same in signoff-10's and signoff-9's, while
+signoff-2's database
 had 1.6 um straps every 21.6 um. The ``straps.txt`` of each package gives
 the straps of its own database.
 
@@ -167,15 +165,8 @@ VSS   32.46, 82.86, 133.26, 183.66, 226.86, 277.26  26.54, 32.54, 38.54; 76.54, 
                                                     138.54; 176.54, 182.54, 187.83
 ====  ============================================  ========================================================
 
-signoff-10 measured the drop on these points, with the testbench's
-sustained workload (117.6 mW at the typical corner, 0.70 V, so about 168 mA
-a rail). The drop peaks at 2.37% (16.6 mV) on VDD, at the clock delay buffer
-``clock_delay_324`` (25.4, 145.5 um), and at 1.83% (12.8 mV) on VSS, at the
-tag macro ``u_tags_high`` (63.0, 171.9 um). The limit is 3% on each rail.
-signoff-9 measured it on an earlier set of points, six columns a rail that
-did not follow one 50 um grid, and found 2.20% (15.4 mV) on VDD and 2.37%
-(16.6 mV) on VSS. signoff-2's database, with its sparser grid, dropped
-3.60% and 3.55%.
+signoff-11's drop on these points was not yet read for these notes. The
+limit is 3% on each rail.
 
 The 3% is the block's own share of the die's drop. It is counted from ideal
 supplies at the points above, so the drop in the bumps, the package and
@@ -189,7 +180,7 @@ Clocks
 ------
 
 ``clk`` enters on the south edge at x 56.08 um on M5. One tree from it
-reaches every flop (17,634 in signoff-10), the 2,112 copies of the
+reaches every flop (17,661 in signoff-11), the 2,095 copies of the
 synthesized clock gates, the 14 macros and the gate that makes
 ``cfg_clk``. The port budgets count from the mean arrival of the clock at
 the block's registers, so the top level must clock the partners' registers
@@ -197,25 +188,20 @@ at the block's mean arrival, not at its pin. It therefore delivers ``clk``
 to the pin earlier than its own register target by the insertion delay
 below, and any difference comes out of the port budgets.
 
-======  ==========================  ==========================  ========================
-Corner  Mean arrival, sign-off      Mean arrival from the pin   Clock-tree path of the
-        (``clk``, ``cfg_clk``)      (``clk``, ``cfg_clk``)      model, ``clk`` rising
-======  ==========================  ==========================  ========================
-SS      339.0 ps, 348.7 ps          315.8 ps, 325.5 ps          267.6 to 359.5 ps
-TT      255.9 ps, 262.3 ps          242.1 ps, 248.4 ps          205.3 to 276.2 ps
-FF      209.0 ps, 212.9 ps          199.9 ps, 203.8 ps          169.7 to 228.7 ps
-======  ==========================  ==========================  ========================
+======  ==========================  ========================
+Corner  Mean arrival from the pin   Clock-tree path of the
+        (``clk``, ``cfg_clk``)      model, ``clk`` rising
+======  ==========================  ========================
+SS      314.9 ps, 323.1 ps          262.0 to 384.6 ps
+TT      241.3 ps, 246.4 ps          201.0 to 297.1 ps
+FF      199.2 ps, 202.1 ps          165.6 to 247.4 ps
+======  ==========================  ========================
 
-The sign-off figures (signoff-10) count from the clock's source with the
-constraints' BUFx4 driving the ``clk`` port. The figures from the pin
-(``clocks_*.txt`` and the models' clock-tree paths, views of signoff-10)
-take an ideal edge at the pin, which is what the models assume, so they are
-smaller by that driver's delay. The port registers of ``clk`` lie within
-42.6 ps (SS), 32.7 ps (TT) and 27.2 ps (FF) of the mean, against a limit of
-46.875 ps, and the clock slew at the registers is at most 38.8 ps at TT
-(signoff-10). The port register at that edge at every corner is the flop
-``_124545_``, 42.6 ps before the mean at SS. In signoff-9 it was the scan
-unit's ``started_q``, 42.9 ps before the mean.
+These figures (``clocks_*.txt`` and the models' clock-tree paths, views of
+signoff-11) take an ideal edge at the pin, which is what the models assume.
+The sign-off's own clock figures of signoff-11 (mean arrival from the
+clock's source, spread of the port registers and clock slew) were not yet
+read for these notes, and its clocks check failed.
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
@@ -273,21 +259,22 @@ Scan
 
 Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` that the flow stitches by location after placement. The
-traced netlist of signoff-10's database (``scan_chains.txt``) gives:
+traced netlist of signoff-11's database (``scan_chains.txt``) gives:
 
 =========  ======  =========
 Chains     Length  Inverting
 =========  ======  =========
-0, 1       1,103   yes
-2 to 15    1,102   no
+0 to 12    1,104   no
+13 to 15   1,103   yes
 =========  ======  =========
 
-All 17,634 flops are in chains. Chains 0 and 1 pass an odd number of
-inverters, so a bit leaves them inverted. The 2,112 clock gates and the 14
+All 17,661 flops are in chains. Chains 13 to 15 pass an odd number of
+inverters, so a bit leaves them inverted. The 2,095 clock gates and the 14
 SRAM macros are in no chain, and the macros have no test access of their
-own. The chains move with every new placement (in signoff-9's database the
-inverting chains were 14 and 15, of 1,101 flops each), so test patterns must
-be generated from the netlist of the package in use.
+own. The chains move with every new placement (in signoff-10's database the
+inverting chains were 0 and 1, of 1,103 flops each, and in signoff-9's 14
+and 15, of 1,101), so test patterns must be generated from the netlist of
+the package in use.
 
 Shift runs at 100 MHz with ``scan_en`` high. ``cfg_clken`` may be low, and
 the resets do not disturb the shift, since they act through the flops' data
@@ -344,9 +331,9 @@ its area, ``VDD`` and ``VSS`` as supply pins, no power data, and every arc
 related to the ``clk`` pin. The pin's clock-tree paths give the block's
 insertion delay, the input constraints are single values and the output
 delays are tables over the load from 2.88 to 184 fF. The arcs count from the
-pin, which the clock leaves about 316 ps before it reaches the registers at
-SS, so input hold values reach 272 ps and most setup values are negative
-there (views of signoff-10). A top-level tree that delivers ``clk`` early by the
+pin, which the clock leaves about 315 ps before it reaches the registers at
+SS, so input hold values reach 268 ps and most setup values are negative
+there (views of signoff-11). A top-level tree that delivers ``clk`` early by the
 insertion delay turns them back into the budgets above. The models include
 the block's derates but no clock uncertainty, so the top level adds its own.
 They are built with an ideal edge at each input, so they leave out the slew
@@ -384,45 +371,13 @@ Estimates and open items
 
 Every timing figure and model here is an estimate, because the SRAM macros
 have a typical Liberty view only, used at every corner with a 10% derate.
-The SRAM power views are the kit's estimates too (about 3.0 mW for each
-single-port macro and 5.9 mW for each 128x64 two-port macro in the workload
-of signoff-10), and the drop figures rest on them.
+The SRAM power views are the kit's estimates too, and the power and drop
+figures rest on them.
 
-signoff-10 fails two checks of the block's sign-off configuration and
-leaves two open:
-
-==========  ====================================================================
-Check       signoff-10
-==========  ====================================================================
-routing     Failed. One M2 short between ``_009122_`` and ``_011581_`` at
-            (116.35, 157.76) um, left by the detailed route at its cap of 40
-            passes, and one M4 end-of-line keep-out and spacing miss between
-            VDD and ``net21599`` at (132.30, 121.76) um, which the router's own
-            check did not report
-lvs         Failed on the same M2 short
-slack       Open. Setup -33.2 ps at SS on 38 endpoints in functional mode
-            (TNS -0.418 ns), met at TT and FF and in shift mode. Hold -14.7 ps
-            at FF (82 endpoints in each mode), -6.0 ps at TT (17) and, on one
-            endpoint from ``scan_in[11]``, -5.8 ps at SS in functional mode
-            and -6.1 ps in shift
-electrical  Open. 9 pins over the 320 ps slew limit at SS and TT and 28 at FF,
-            in both modes, all of them scan-enable pins of clock-gate copies
-            (worst ``_146324__copy_17/SE``, 382.6 ps at FF). No capacitance
-            miss
-==========  ====================================================================
-
-The other 24 checks pass in signoff-10, static drop, the grid and the clock
-checks among them. In signoff-9, routing and LVS passed, and slack (setup
--18.5 ps at SS, hold -11.4 ps at FF) and electrical (8 slew pins) were open.
-
-Most hold misses lie on scan connections inside the block and every slew
-miss is on a scan-enable net, but some misses are port paths. The inputs
-from ``out_tready`` miss setup at SS on six endpoints, so the budget of
-``out_tready`` is short by up to 28.5 ps in signoff-10. ``scan_in[11]``
-misses hold by 5.8 ps at SS (6.1 ps in shift mode) and ``scan_in[6]`` by
-2.1 ps at FF (2.6 ps in shift mode). The shift-mode hold misses of
-signoff-9 from ``s_axil_rready`` and ``s_axil_arvalid`` are met in
-signoff-10. One integration item is open beyond these: the monitor's
+signoff-11's verdict is ``SIGNOFF FAIL fhc (not signed off): 23 passed;
+failed: routing, lvs, clocks; open: slack, electrical``. The figures behind
+these checks, and the port paths that miss timing, were not yet read for
+these notes. One integration item is open beyond these: the monitor's
 signals have no way out of the keep-out (see Keep-out for the monitor).
 
 Figures
@@ -431,26 +386,20 @@ Figures
 =========================================  ==============================================  ===================
 Figure                                     Value                                           Source
 =========================================  ==============================================  ===================
-Sign-off verdict                           OPEN: slack, electrical, routing and lvs        signoff-10
-Outline                                    285.12 x 190.08 um                              signoff-10
-Keep-out                                   x and y 104.048 to 124.048 um                   views of signoff-10
-M9 straps                                  2.0 um every 7.2 um a net, 39 a net             views of signoff-10
-Power, typical corner, workload            117.6 mW                                        signoff-10
-Static drop                                VDD 2.37%, VSS 1.83%                            signoff-10
-Mean clock arrival, sign-off               SS 339.0, TT 255.9, FF 209.0 ps                 signoff-10
-Mean clock arrival from the pin            SS 315.8, TT 242.1, FF 199.9 ps                 views of signoff-10
-Port register spread from the mean         SS 42.6, TT 32.7, FF 27.2 ps                    signoff-10
-Clock slew at the registers                38.8 ps at TT                                   signoff-10
-Scan chains                                2 of 1,103 and 14 of 1,102 flops                views of signoff-10
-Setup, hold                                -33.2 ps (SS), -14.7 ps (FF)                    signoff-10
-Pins over the slew limit                   9 at SS and TT, 28 at FF                        signoff-10
-Routing faults                             one M2 short, one M4 miss to VDD                signoff-10
+Sign-off verdict                           FAIL: routing, lvs, clocks. OPEN: slack,       signoff-11
+                                           electrical
+Outline                                    285.12 x 190.08 um                              views of signoff-11
+Keep-out                                   x and y 104.048 to 124.048 um                   views of signoff-11
+M9 straps                                  2.0 um every 7.2 um a net, 39 a net             views of signoff-11
+Mean clock arrival from the pin            SS 314.9, TT 241.3, FF 199.2 ps                 views of signoff-11
+Scan chains                                13 of 1,104 and 3 of 1,103 flops                views of signoff-11
 =========================================  ==============================================  ===================
 
-signoff-10 is the layout of the current RTL. It was placed, routed and
-swap-ECOed from a clean checkout of f4ad81a, and then finished and judged by
-``make signoff`` with the flow of 491a800, whose scripts for those stages
-have the same content as f4ad81a's. Its views were written in that run from
-its final database, and read for these notes. signoff-9 is
-``make signoff`` on a clean checkout of fc919b0, the commit of release 1.0,
-and its database remains the last released layout.
+signoff-11 is the layout of the current RTL. It is ``make signoff`` on a
+clean checkout of 5b5efc9. Its routing stage stopped once on GRT-0183 in
+the first design repair and went on from that stage with the flow of
+832e11d, and the sign-off ran again from the views with the configuration
+of c42d602, which no longer lists ``wr_commit_pos[5]`` as unread. Its views
+were written in that run from its final database, and read for these notes.
+signoff-9 is ``make signoff`` on a clean checkout of fc919b0, the commit of
+release 1.0, and its database remains the last released layout.
