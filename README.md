@@ -11,7 +11,7 @@ the design in [doc/plan.rst](doc/plan.rst), the reviews of the plan and of
 the routed design in [doc/design_review.rst](doc/design_review.rst), and
 what the top level needs in [doc/integration.rst](doc/integration.rst).
 
-![routed layout of signoff-10 (RTL of f4ad81a, final database)](runs/img/route-signoff-10.png)
+![routed layout of signoff-11 (RTL of 5b5efc9, final database)](runs/img/route-signoff-11.png)
 
 **Release 1.0 is commit fc919b0. The block is not signed off.** Its release
 run, signoff-9, is `make signoff` on a clean clone of that commit
@@ -50,7 +50,28 @@ the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
 the one of release 1.0). CI passed on a clean clone of f8a49a2 with an
 empty HOME in 715 s on five cores.
 
-The layout of these changes is signoff-10
+The layout of main's RTL is signoff-11
+([runs/signoff-11.rst](runs/signoff-11.rst)): `make signoff` on a clean
+clone of 5b5efc9, whose routing stage went on with the flow of 832e11d
+after a GRT-0183 stop (L19) and whose sign-off ran with the configuration
+of c42d602. Its detailed route ended with no marker, and the sign-off's
+routing and LVS checks fail only on the pending rows of signoff-10's short,
+which this layout does not have. The machine's `signoff` command gave
+`SIGNOFF FAIL` for `fhc` (23 checks pass; `routing`, `lvs` and `clocks`
+fail; `slack` and `electrical` open). `clocks` fails on one port register,
+`u_copy.row_open`, at 63.3 ps from the mean at SS and 51.0 ps at TT
+against 46.875 ps, not yet traced. Setup misses by 26.1 ps at SS on 38
+endpoints, the worst from the input `wr_commit_pos[6]` through the restart
+change's commit select; hold by 7.4 ps at FF on 53 endpoints; 20, 13 and 23
+scan-enable pins of clock-gate copies exceed the slew limit at SS, TT and
+FF. The own checks pass. `signoff/pending` (f861c47) now lists slack,
+electrical and clocks with these figures and no longer routing and lvs; the
+sign-off run again with it did not reach its verdict, so the verdict with
+every miss listed is still to be seen. The targets table and the open list
+below still give signoff-10's layout figures unless a row names
+signoff-11.
+
+The previous layout, of f4ad81a's RTL, is signoff-10
 ([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
 placed, routed and swap-ECOed, then finished and judged by the sign-off with the flow
 of 491a800, whose scripts for those stages have the same content. The
