@@ -107,11 +107,12 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 	  || { tail -40 $(@D)/route.log; exit 1; }
 	cat $(@D)/time.txt
 
-# Trial, outside make signoff: repair with new cells on the extraction of
-# the detailed route; the nets whose pins changed lose their wires and the
-# router routes them again in a session of its own (eco-5, eco-6)
+# Repair with new cells on the extraction of the swap ECO's database; the
+# nets whose pins changed get global routes over the other nets' wires,
+# and the detailed router then routes the whole block again along the
+# guides (eco-5 to eco-7)
 eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
-$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl flow/ports.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=repair $(RUN) $(@D)/time_repair.txt $(OPENROAD) flow/eco_cells.tcl > $(@D)/repair.log 2>&1 \
 	  || { tail -40 $(@D)/repair.log; exit 1; }
@@ -148,7 +149,7 @@ LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS_FILES = $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 finish: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco_cells/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }
@@ -257,7 +258,7 @@ signoff: finish views
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_cells $(BUILD)/final $(BUILD)/views
 
 -include model/model.mk
 -include checks/checks.mk

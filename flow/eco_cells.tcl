@@ -1,15 +1,22 @@
-# Trial ECO with new cells on the routed database, outside make signoff
-# (eco-5, eco-6).
-# ECO_STEP repair: extract the routed database, repair slew, setup and hold
-# on the extraction with new and resized cells, legalize them with every
-# other cell locked, take the detailed wires off the nets whose pins
-# changed or moved and off the nets of the router's last markers.
+# ECO with new cells on the routed database, after the swap ECO (eco-5,
+# eco-6, eco-7).
+# ECO_STEP repair: extract the swap ECO's database; move each port register
+# whose clock arrives more than eco_port_window after the port registers'
+# mean up its chain of delay buffers; repair slew, setup and hold on the
+# extraction with new and resized cells; legalize them with every other
+# cell locked; take the detailed wires off the nets whose pins changed or
+# moved and off the nets of the router's last markers.
 # ECO_STEP guides, which the repair step starts: global routes for those
-# nets.
-# ECO_STEP reroute: the detailed route, in a session of its own (the router
-# and the timer do not fit in memory together, eco-2), of the unwired nets
-# alone. Not yet run to its end (eco-6).
+# nets, over the wires of the others.
+# ECO_STEP reroute: every signal wire comes off, and the detailed router
+# routes the whole block along the guides, the routing stage's for the
+# nets that kept their wires and the new ones for the others, in a session
+# of its own (the router and the timer do not fit in memory together,
+# eco-2). A route of the unwired nets alone, over the kept wires, ran its
+# first pass over the whole die all the same and stood at 2.35 million
+# markers at 30% of it (eco-6).
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 set_thread_count $threads
 
 set out_dir $build_dir/eco_cells
@@ -19,37 +26,26 @@ set step $::env(ECO_STEP)
 if {$step eq "reroute"} {
   read_db $out_dir/repaired.odb
   set block [ord::get_db_block]
-  # the nets listed in flow/eco_reroute_nets.txt lose their wires and keep
-  # the guides of the routing stage
-  set listed 0
-  set file [open [file join [file dirname [info script]] eco_reroute_nets.txt]]
-  while {[gets $file line] >= 0} {
-    set name [string trim $line]
-    if {$name eq "" || [string index $name 0] eq "#"} {
+  # every signal net must have guides: one without them stops the router
+  # (DRT-0222, L18)
+  set unwired 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![llength [$net getGuides]]} {
-      error "eco_reroute_nets.txt names $name, which is no net with guides"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
-    incr listed
-  }
-  close $file
-  puts "Listed nets to route again: $listed"
-  # Nets that kept their wires lose their guides, so that the router
-  # assigns tracks to the unwired nets alone: with the guides kept it
-  # routed every net again over its own wires (eco-6, attempt 1)
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-      $net clearGuides
-      incr cleared
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
     }
   }
-  puts "Guides cleared on $cleared nets that keep their wires"
+  puts "Detailed wires taken off: $unwired nets"
+  if {[llength $unguided]} {
+    error "nets without guides: [lrange $unguided 0 19] ([llength $unguided] in all)"
+  }
   set end_iteration 40
   if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set end_iteration $::env(ROUTE_ITERATIONS)
@@ -82,7 +78,7 @@ if {$step eq "guides"} {
   exit
 }
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow
@@ -131,6 +127,72 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/before.spef
 }
 figures "Extraction read again over the placement estimates"
+
+# Port registers: the top times its paths to and from the block on one
+# clock arrival, so each port register's arrival must stay within the
+# specification's spread of their mean. A useful-skew move of the routing
+# stage judged on global routes can leave one beyond it on the extraction
+# (u_copy.row_open in signoff-11: 63.3 ps after the mean at SS against
+# 46.875 ps). Such a register moves up its chain of delay buffers, one
+# buffer at a time, until it lies within eco_port_window of the mean at the
+# slow corner; a delay buffer left driving nothing is taken out. The setup
+# and hold repairs below then see the new arrival. Registers that lie too
+# early have no buffer to leave and are only reported.
+set eco_port_window 30.0
+proc clk_arrival {name} {
+  return [expr {[get_property [get_pins $name/CLK] arrival_max_rise]}]
+}
+set eco_ports [dict keys [port_registers $block]]
+set clocked {}
+foreach name $eco_ports {
+  set pin [get_pins -quiet $name/CLK]
+  if {[llength $pin] && [get_name [get_property $pin clocks]] eq "clk"} {
+    lappend clocked $name
+  }
+}
+proc port_mean {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [clk_arrival $name]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+set port_mean [port_mean $clocked]
+puts [format "Port registers of clk: %d, mean clock arrival %.1f ps" [llength $clocked] $port_mean]
+set port_moves 0
+foreach name $clocked {
+  set offset [expr {[clk_arrival $name] - $port_mean}]
+  if {$offset < -$eco_port_window} {
+    puts [format "Port register %s: %.1f ps before the mean, left as it is" $name [expr {-$offset}]]
+    continue
+  }
+  while {$offset > $eco_port_window} {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set clock [$inst findITerm CLK]
+    set driver_inst [[driver_of [$clock getNet]] getInst]
+    if {![string match clock_delay_* [$driver_inst getName]]} {
+      puts [format "Port register %s: %.1f ps after the mean on a leaf (%s), left as it is" $name $offset [$driver_inst getName]]
+      break
+    }
+    set old_net [$clock getNet]
+    set target [[$driver_inst findITerm A] getNet]
+    $clock disconnect
+    $clock connect $target
+    set was $offset
+    set offset [expr {[clk_arrival $name] - $port_mean}]
+    puts [format "Port register %s: from %s to its input, %.1f ps to %.1f ps after the mean" \
+      $name [$driver_inst getName] $was $offset]
+    incr port_moves
+    if {[llength [$old_net getITerms]] == 1} {
+      puts "Delay buffer [$driver_inst getName] drives nothing; taken out"
+      $driver_inst setDoNotTouch 0
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "Port register moves: $port_moves"
+figures "After the port register moves"
 repair_design -slew_margin 10
 figures "After design repair"
 # The setup repair keeps the buffers that the design repair put in (30 slew
@@ -202,7 +264,11 @@ figures "After the slew splits"
 # stage repairs them with the fast corner alone)
 set_false_path -hold -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk]
-repair_timing -hold -hold_margin 5
+# The margin covers the change of the wires in the detailed route that
+# follows (the flow's FF hold on signoff-11's extraction, -7.43 ps, equals
+# the sign-off's)
+set eco_hold_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin
 unset_path_exceptions -hold -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk]
 figures "After hold repair"
