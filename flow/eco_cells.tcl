@@ -119,15 +119,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# changed nets take placement estimates (the global routes in the database
-# are partial after the detailed route: RSZ-0074 on a global-route
-# estimate); every other net keeps the extraction
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/before.spef
-}
-figures "Extraction read again over the placement estimates"
-
 # Port registers: the top times its paths to and from the block on one
 # clock arrival, so each port register's arrival must stay within the
 # specification's spread of their mean. A useful-skew move of the routing
@@ -137,16 +128,21 @@ figures "Extraction read again over the placement estimates"
 # buffer at a time, until it lies within eco_port_window of the mean at the
 # slow corner; a delay buffer left driving nothing is taken out. The setup
 # and hold repairs below then see the new arrival. Registers that lie too
-# early have no buffer to leave and are only reported.
-set eco_port_window 30.0
+# early have no buffer to leave and are only reported. The port registers
+# here are the flops on paths from and to every port but the clock and the
+# scan ports, the resets and cfg_clken included, and the mean is theirs;
+# the window leaves 6.875 ps of the specification's 46.875 ps to the route
+# that follows.
+set eco_port_window 40.0
 proc clk_arrival {name} {
   return [expr {[get_property [get_pins $name/CLK] arrival_max_rise]}]
 }
-set eco_ports [dict keys [port_registers $block]]
+set eco_ports [dict keys [port_registers $block {clk scan_en test_mode}]]
 set clocked {}
 foreach name $eco_ports {
   set pin [get_pins -quiet $name/CLK]
-  if {[llength $pin] && [get_name [get_property $pin clocks]] eq "clk"} {
+  if {[llength $pin] && [get_name [get_property $pin clocks]] eq "clk"
+      && ![string match ICG* [get_property [get_cells $name] ref_name]]} {
     lappend clocked $name
   }
 }
@@ -192,7 +188,15 @@ foreach name $clocked {
   }
 }
 puts "Port register moves: $port_moves"
-figures "After the port register moves"
+
+# changed nets take placement estimates (the global routes in the database
+# are partial after the detailed route: RSZ-0074 on a global-route
+# estimate); every other net keeps the extraction
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/before.spef
+}
+figures "After the port register moves, extraction read again over the placement estimates"
 repair_design -slew_margin 10
 figures "After design repair"
 # The setup repair keeps the buffers that the design repair put in (30 slew

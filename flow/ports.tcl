@@ -31,8 +31,7 @@ proc plain_name {inst} {
 }
 
 # A dict whose keys are the port registers' names
-proc port_registers {block} {
-  set control_ports {clk rst_n cfg_rst_n cfg_clken scan_en test_mode}
+proc port_registers {block {control_ports {clk rst_n cfg_rst_n cfg_clken scan_en test_mode}}} {
   set port_registers {}
   foreach direction {INPUT OUTPUT} {
     set pending {}
