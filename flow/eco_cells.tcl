@@ -17,6 +17,7 @@
 # markers at 30% of it (eco-6).
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 set_thread_count $threads
 
 set out_dir $build_dir/eco_cells
@@ -156,6 +157,7 @@ proc port_mean {names} {
 set port_mean [port_mean $clocked]
 puts [format "Port registers of clk: %d, mean clock arrival %.1f ps" [llength $clocked] $port_mean]
 set port_moves 0
+set port_moved {}
 foreach name $clocked {
   set offset [expr {[clk_arrival $name] - $port_mean}]
   if {$offset < -$eco_port_window} {
@@ -179,6 +181,7 @@ foreach name $clocked {
     puts [format "Port register %s: from %s to its input, %.1f ps to %.1f ps after the mean" \
       $name [$driver_inst getName] $was $offset]
     incr port_moves
+    lappend port_moved $name
     if {[llength [$old_net getITerms]] == 1} {
       puts "Delay buffer [$driver_inst getName] drives nothing; taken out"
       $driver_inst setDoNotTouch 0
@@ -188,6 +191,47 @@ foreach name $clocked {
   }
 }
 puts "Port register moves: $port_moves"
+
+# Useful skew on the extraction, one pass of the routing stage's step
+# (flow/skew.tcl) with the port registers' own mean and window. The worst
+# path of signoff-11 runs from the input wr_commit_pos[6] over about 140 ps
+# of wire to u_fetch.commit_line_q[7], whose clock arrives about 37 ps
+# before the port registers' mean; the routing stage's pass, which counts
+# from the mean of every register within 30 ps, could not move it later.
+# A register moves only where the side that the move brings closer keeps
+# skew_step and skew_guard of hold slack; the moves come before the
+# placement estimates, as in the routing stage (EST-0104 otherwise).
+set skew_step 25.0
+set skew_guard 5.0
+set skew_port_window $eco_port_window
+set skew_ports [dict create]
+foreach name $clocked {
+  dict set skew_ports $name 1
+}
+set skew_moved [dict create]
+foreach name $port_moved {
+  dict set skew_moved $name earlier
+}
+set skew_mean $port_mean
+skew_pass 1 [expr {$skew_step + $skew_guard}]
+# A delay buffer whose registers all moved drives a net of one pin, which
+# the global router leaves without guides (DRT-0222 in the detailed route,
+# L18): it is taken out
+foreach inst [$block getInsts] {
+  if {![string match clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  puts "Delay buffer [$inst getName] drives nothing; taken out"
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
 
 # changed nets take placement estimates (the global routes in the database
 # are partial after the detailed route: RSZ-0074 on a global-route
