@@ -112,7 +112,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 # and the detailed router then routes the whole block again along the
 # guides (eco-5 to eco-7)
 eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
-$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl flow/ports.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl flow/ports.tcl flow/skew.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
 	ECO_STEP=repair $(RUN) $(@D)/time_repair.txt $(OPENROAD) flow/eco_cells.tcl > $(@D)/repair.log 2>&1 \
 	  || { tail -40 $(@D)/repair.log; exit 1; }

@@ -270,7 +270,8 @@ The records:
   SIGNOFF FAIL (routing and lvs only on signoff-10's stale pending rows,
   clocks on one port register at 63.3 ps); open slack (-26.1 ps at SS, hold
   -7.4 ps at FF) and electrical (23 slew pins at FF); no routing marker;
-  the rerun with the new pending rows did not finish.
+  run again with the new pending rows: SIGNOFF OPEN (slack, clocks,
+  electrical), figures in ``signoff.csv``.
 * ``far-spread-3.rst``: the spread-latency stream lengthened to 2,500
   matches, five seeds: 3.00 to 3.73 B/cycle at ``ROB_DEPTH`` 64, 2.19 to
   2.82 at 96 and 128, where seed 1 holds ``m_axi_rready`` low for more than

@@ -39,6 +39,7 @@ Finish, GDS              239, 21     5.7 GB
 Views                    about 490   2.6 GB    six sessions, one a corner or mode
 Sign-off                 3,150                 SIGNOFF FAIL (routing, lvs, clocks); open:
                                                slack, electrical
+Sign-off again           3,262                 SIGNOFF OPEN: slack, clocks, electrical
 Own checks               about 600             all pass
 =======================  ==========  ========  ==============================================
 
@@ -49,11 +50,13 @@ short of signoff-10, which this layout does not have, so both checks fail
 only on the item ``nothing fails under the pending row: remove the row``;
 every other item of both passes (the detailed route and the sign-off's
 own routing check find no marker, and the traced GDS matches the netlist).
-f861c47 takes those rows out and adds one for ``clocks``. A second sign-off
-with that file was started at 14:03 and stopped after two minutes to land the session
-before its verdict, so the verdict with every miss listed has not been
-seen. The ``--record`` figures of the first verdict were not kept, so
-``runs/signoff.csv`` is unchanged.
+f861c47 takes those rows out and adds one for ``clocks``. The second
+sign-off, ``signoff run signoff/fhc.toml --record`` on the same build with
+that file (clone at e1250ae, cores 0 to 9, 3,262 s), gave ``SIGNOFF OPEN
+fhc (not signed off): 25 passed; open: slack, clocks, electrical`` (summary
+at the top of ``signoff-11.txt``). Every item that fails is the one that
+the first verdict showed, with the same figure, and ``runs/signoff.csv``
+holds its figures.
 
 ==========================  ==================================================
 Figure                      signoff-11

@@ -21,15 +21,15 @@ fhc,bench_near_response_stall_cycles,0
 fhc,bench_near_sequence_stall_cycles,1496
 fhc,bench_near_window_cycles,2000
 fhc,bench_rready_low_cycles,3
-fhc,cell_area_um2,16678.1
+fhc,cell_area_um2,16735.7
 fhc,core_area_um2,52161.4
 fhc,die_area_um2,54195.6
 fhc,excepted_endpoints,0
 fhc,exceptions,1
-fhc,hold_slack_ns,-0.014719
+fhc,hold_slack_ns,-0.007425
 fhc,period_ns,0.9375
-fhc,power_mw,117.585
-fhc,setup_slack_ns,-0.033214
-fhc,synth_cells,92461
-fhc,timed_endpoints,99350
-fhc,wire_length_um,1.26519e+06
+fhc,power_mw,117.442
+fhc,setup_slack_ns,-0.026055
+fhc,synth_cells,92387
+fhc,timed_endpoints,99434
+fhc,wire_length_um,1.26872e+06
