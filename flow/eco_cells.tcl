@@ -247,6 +247,69 @@ figures "After design repair"
 # pins after it otherwise, eco-5) and works to a margin for the new wires
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
 figures "After setup repair"
+# Long nets on the paths that still fail: the worst path of signoff-11
+# crosses the die from the input wr_commit_pos[6] on the east edge to the
+# fetch unit on the west, and one 160 um net of it, unbuffered, takes about
+# 110 ps at SS, which the setup repair's own buffering left. Each net on a
+# failing path whose load lies more than split_length from its driver gets a
+# buffer halfway, for that load and the loads within 20 um of it. The
+# legalization below finds its site.
+set split_length 100.0
+proc split_long_nets {} {
+  set units [expr {double([[$::block getTech] getDbUnitsPerMicron])}]
+  set done [dict create]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $done [$net getName]] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      lassign [$iterm getAvgXY] found lx ly
+      if {(abs($lx - $dx) + abs($ly - $dy)) / $units <= $::split_length} {
+        continue
+      }
+      dict set done [$net getName] 1
+      set pins {}
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} {
+          continue
+        }
+        lassign [$other getAvgXY] found ox oy
+        if {(abs($ox - $lx) + abs($oy - $ly)) / $units <= 20.0} {
+          lappend pins [get_pins [pin_name $other]]
+        }
+      }
+      set cx [expr {($dx + $lx) / 2.0 / $units}]
+      set cy [expr {($dy + $ly) / 2.0 / $units}]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] -net [get_nets [$net getName]] \
+        -load_pins $pins -location [list $cx $cy] -buffer_name eco_long_$count -net_name eco_long_net_$count
+      puts [format "Long net split: %s, %.0f um, %d of %d loads to a buffer at (%.1f, %.1f) um" [$net getName] \
+        [expr {(abs($lx - $dx) + abs($ly - $dy)) / $units}] [llength $pins] [llength [$net getITerms]] $cx $cy]
+      incr count
+    }
+  }
+  return $count
+}
+set long_splits [split_long_nets]
+figures "After $long_splits long-net splits"
+if {$long_splits} {
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
+  figures "After the second setup repair"
+}
 repair_design -slew_margin 10
 figures "After the second design repair"
 # The design repair judges slew on its own estimate of each net and leaves
