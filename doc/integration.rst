@@ -15,17 +15,17 @@ plan*.
 The rules in these notes are those of the current RTL and constraints.
 The RTL mends four faults of release 1.0 (commits a2118ef and f4ad81a) and
 two hangs of a restart (commits cbe794e and 5b5efc9), and the constraints
-time ``scan_en`` in shift mode. The layout figures come from the views that
-``make views`` wrote in signoff-11, the layout of that RTL. Each figure names its source, and the table under Figures
-collects them, so that a later run can replace them in one place. Where
-signoff-9 or signoff-2 (the sign-off of an older database) differs, the
-text says so.
+time ``scan_en`` in shift mode. The figures come from signoff-11, the
+layout of that RTL, either from the views that ``make views`` wrote in it
+or from its sign-off. Each figure names its source, and the table under
+Figures collects them, so that a later run can replace them in one place.
+Where signoff-9 or signoff-2 (the sign-off of an older database) differs,
+the text says so.
 
-signoff-11 is not signed off. Its sign-off ended ``SIGNOFF FAIL``, with
-routing, lvs and clocks failed and slack and electrical open. The figures
-of these checks, and its timing, drop and power figures, were not yet read
-for these notes. The last released layout is still that of release 1.0
-(commit fc919b0, laid out in signoff-9).
+signoff-11 is not signed off. Its sign-off, run with every miss listed in
+``signoff/pending``, ended ``SIGNOFF OPEN`` with slack, clocks and
+electrical open (see Estimates and open items). The last released layout is
+still that of release 1.0 (commit fc919b0, laid out in signoff-9).
 
 The package
 -----------
@@ -165,8 +165,30 @@ VSS   32.46, 82.86, 133.26, 183.66, 226.86, 277.26  26.54, 32.54, 38.54; 76.54, 
                                                     138.54; 176.54, 182.54, 187.83
 ====  ============================================  ========================================================
 
-signoff-11's drop on these points was not yet read for these notes. The
-limit is 3% on each rail.
+The sign-off of signoff-11 measured the drop with ideal supplies at these
+72 points of each rail and the power of the testbench's workload at the
+typical corner and 0.70 V. The limit is 3% on each rail.
+
+====  ===============  ==========================================================
+Rail  Static drop      Worst point (x, y in um)
+====  ===============  ==========================================================
+VDD   2.12%, 14.8 mV   Clock delay buffer ``clock_delay_321`` (25.434, 146.61)
+VSS   1.97%, 13.8 mV   Clock buffer ``clkbuf_6_17_0_clk`` (25.434, 131.76)
+====  ===============  ==========================================================
+
+The workload draws an estimated 117.4 mW (sign-off of signoff-11), about
+168 mA a rail, of which 2.10 mW is leakage. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+======================  ======
+Part                    mW
+======================  ======
+SRAM macros (estimate)  89.3
+Clock network           15.4
+Combinational cells     7.7
+Sequential cells        5.0
+Total                   117.4
+======================  ======
 
 The 3% is the block's own share of the die's drop. It is counted from ideal
 supplies at the points above, so the drop in the bumps, the package and
@@ -188,20 +210,34 @@ at the block's mean arrival, not at its pin. It therefore delivers ``clk``
 to the pin earlier than its own register target by the insertion delay
 below, and any difference comes out of the port budgets.
 
-======  ==========================  ========================
-Corner  Mean arrival from the pin   Clock-tree path of the
-        (``clk``, ``cfg_clk``)      model, ``clk`` rising
-======  ==========================  ========================
-SS      314.9 ps, 323.1 ps          262.0 to 384.6 ps
-TT      241.3 ps, 246.4 ps          201.0 to 297.1 ps
-FF      199.2 ps, 202.1 ps          165.6 to 247.4 ps
-======  ==========================  ========================
+======  ==========================  ==========================  ========================
+Corner  Mean arrival, sign-off      Mean arrival from the pin   Clock-tree path of the
+        (``clk``, ``cfg_clk``)      (``clk``, ``cfg_clk``)      model, ``clk`` rising
+======  ==========================  ==========================  ========================
+SS      338.2 ps, 346.4 ps          314.9 ps, 323.1 ps          262.0 to 384.6 ps
+TT      255.4 ps, 260.4 ps          241.3 ps, 246.4 ps          201.0 to 297.1 ps
+FF      208.5 ps, 211.4 ps          199.2 ps, 202.1 ps          165.6 to 247.4 ps
+======  ==========================  ==========================  ========================
 
-These figures (``clocks_*.txt`` and the models' clock-tree paths, views of
-signoff-11) take an ideal edge at the pin, which is what the models assume.
-The sign-off's own clock figures of signoff-11 (mean arrival from the
-clock's source, spread of the port registers and clock slew) were not yet
-read for these notes, and its clocks check failed.
+The sign-off figures (sign-off of signoff-11) count from the clock's source
+with the constraints' BUFx4 driving the ``clk`` port. The figures from the
+pin (``clocks_*.txt`` and the models' clock-tree paths, views of
+signoff-11) take an ideal edge at the pin, which is what the models assume,
+so they are smaller by about that driver's delay.
+
+The sign-off limits the spread of the port registers around their mean
+arrival to 46.875 ps for ``clk`` and 93.75 ps for ``cfg_clk``. In the
+sign-off of signoff-11 the 2,814 port registers of ``clk`` lie within
+63.3 ps (SS), 51.0 ps (TT) and 44.4 ps (FF) of the mean, so the limit is
+exceeded at SS and TT, and the clocks check is open. One register is over,
+``u_datapath.u_copy.row_open``, which is clocked late (401.6 ps against a
+mean of 338.2 ps at SS) and is the outermost at every corner. Its clock
+passes three delay buffers that the useful-skew steps of the tree and
+routing stages added (``clock_delay_44``, ``clock_delay_44_second`` and
+``clock_delay_44_second_third``), where the routing stage's window of 30 ps
+was judged on global routes. The 151 port registers of ``cfg_clk`` lie within 21.9 ps
+of their mean. The clock slew at the register clock pins is at most
+40.7 ps at TT, against a limit of 60 ps.
 
 ``cfg_clk`` is ``clk`` through one clock gate whose enable is the
 ``cfg_clken`` port, with no register in between. The top level drives
@@ -371,29 +407,70 @@ Estimates and open items
 
 Every timing figure and model here is an estimate, because the SRAM macros
 have a typical Liberty view only, used at every corner with a 10% derate.
-The SRAM power views are the kit's estimates too, and the power and drop
-figures rest on them.
+The SRAM power views are the kit's estimates too. The macros' power is what
+those views and the full-rate estimates of the sign-off configuration
+state, so the power and drop figures are estimates as well.
 
-signoff-11's verdict is ``SIGNOFF FAIL fhc (not signed off): 23 passed;
-failed: routing, lvs, clocks; open: slack, electrical``. The figures behind
-these checks, and the port paths that miss timing, were not yet read for
-these notes. One integration item is open beyond these: the monitor's
-signals have no way out of the keep-out (see Keep-out for the monitor).
+signoff-11's verdict is ``SIGNOFF OPEN fhc (not signed off): 25 passed;
+open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. The three open checks are these:
+
+==========  ====================================================================
+Check       Sign-off of signoff-11
+==========  ====================================================================
+slack       Open. Setup -26.1 ps at SS on 38 of 39,451 endpoints in functional
+            mode (TNS -0.371 ns), met at TT (+85.6 ps) and FF (+147.9 ps) and
+            in shift mode (+2.44 ns at SS). Hold -7.4 ps at FF (53 endpoints
+            in each mode), -5.0 ps at TT (10) and, on one endpoint, -0.4 ps at
+            SS in functional mode and -1.0 ps in shift. Outputs meet setup
+            (+38.3 ps at SS) and hold (+33.6 ps at FF) at every corner
+clocks      Open. Port registers of ``clk`` within 63.3 ps of the mean at SS
+            and 51.0 ps at TT, against 46.875 ps (see Clocks)
+electrical  Open. 20 pins over the 320 ps slew limit at SS, 13 at TT and 23 at
+            FF, in both modes (worst ``_146147__copy_27/SE``, 373.6 ps at FF).
+            They are scan-enable pins of clock-gate copies, except 9 inputs of
+            logic cells at SS (up to 327.8 ps). No capacitance miss
+==========  ====================================================================
+
+The other 25 checks pass, routing, LVS and static drop among them. In
+signoff-9, the release layout, only slack (setup -18.5 ps at SS, hold
+-11.4 ps at FF) and electrical (8 slew pins) were open.
+
+Some of the misses are port paths. The worst setup paths at SS, the five
+that the timing report lists, run from the input ``wr_commit_pos[6]``
+through the restart's stale-commit select to
+``u_control.u_fetch.commit_line_q`` (bits 7, 6, 16, 24 and 12), so the
+budget of ``wr_commit_pos`` is short by up to 26.1 ps in signoff-11. The
+starting points of the other 33 setup misses were not read. The one hold
+miss at SS in each mode runs from ``scan_in[9]`` to the scan input of
+``u_datapath.u_near_hist.slot_data[0][80]``. The five worst hold misses at
+TT and at FF are scan connections between registers inside the block, the
+worst into ``u_control.u_fetch.state_q[179]``, and whether any of the others
+starts at a port was not read. One integration item is open beyond these:
+the monitor's signals have no way out of the keep-out (see Keep-out for the
+monitor).
 
 Figures
 -------
 
-=========================================  ==============================================  ===================
+=========================================  ==============================================  ======================
 Figure                                     Value                                           Source
-=========================================  ==============================================  ===================
-Sign-off verdict                           FAIL: routing, lvs, clocks. OPEN: slack,       signoff-11
-                                           electrical
+=========================================  ==============================================  ======================
+Sign-off verdict                           OPEN: slack, clocks, electrical                 sign-off of signoff-11
 Outline                                    285.12 x 190.08 um                              views of signoff-11
 Keep-out                                   x and y 104.048 to 124.048 um                   views of signoff-11
 M9 straps                                  2.0 um every 7.2 um a net, 39 a net             views of signoff-11
+Power, typical corner, workload            117.4 mW, 89.3 mW of it in the macros           sign-off of signoff-11
+                                           (estimate)
+Static drop                                VDD 2.12%, VSS 1.97% (estimate)                 sign-off of signoff-11
+Mean clock arrival, sign-off               SS 338.2, TT 255.4, FF 208.5 ps                 sign-off of signoff-11
 Mean clock arrival from the pin            SS 314.9, TT 241.3, FF 199.2 ps                 views of signoff-11
+Port register spread from the mean         SS 63.3, TT 51.0, FF 44.4 ps                    sign-off of signoff-11
+Clock slew at the registers                40.7 ps at TT                                   sign-off of signoff-11
 Scan chains                                13 of 1,104 and 3 of 1,103 flops                views of signoff-11
-=========================================  ==============================================  ===================
+Setup, hold                                -26.1 ps (SS), -7.4 ps (FF)                     sign-off of signoff-11
+Pins over the slew limit                   20 at SS, 13 at TT, 23 at FF                    sign-off of signoff-11
+=========================================  ==============================================  ======================
 
 signoff-11 is the layout of the current RTL. It is ``make signoff`` on a
 clean checkout of 5b5efc9. Its routing stage stopped once on GRT-0183 in
@@ -401,5 +478,8 @@ the first design repair and went on from that stage with the flow of
 832e11d, and the sign-off ran again from the views with the configuration
 of c42d602, which no longer lists ``wr_commit_pos[5]`` as unread. Its views
 were written in that run from its final database, and read for these notes.
+Its sign-off was then run once more on the same build with the
+``signoff/pending`` of f861c47, which lists every miss, and the sign-off
+figures in these notes are those of that run.
 signoff-9 is ``make signoff`` on a clean checkout of fc919b0, the commit of
 release 1.0, and its database remains the last released layout.
