@@ -64,10 +64,11 @@ against 46.875 ps, not yet traced. Setup misses by 26.1 ps at SS on 38
 endpoints, the worst from the input `wr_commit_pos[6]` through the restart
 change's commit select; hold by 7.4 ps at FF on 53 endpoints; 20, 13 and 23
 scan-enable pins of clock-gate copies exceed the slew limit at SS, TT and
-FF. The own checks pass. `signoff/pending` (f861c47) now lists slack,
-electrical and clocks with these figures and no longer routing and lvs; the
-sign-off run again with it did not reach its verdict, so the verdict with
-every miss listed is still to be seen. The targets table and the open list
+FF. The own checks pass. With `signoff/pending` of f861c47, which lists
+slack, electrical and clocks with these figures and no longer routing and
+lvs, the sign-off run again on the same build gave `SIGNOFF OPEN` for
+`fhc` (25 checks pass; slack, clocks and electrical open), and
+`runs/signoff.csv` holds its figures. The targets table and the open list
 below still give signoff-10's layout figures unless a row names
 signoff-11.
 
