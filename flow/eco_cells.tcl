@@ -243,14 +243,15 @@ foreach corner $corners {
 figures "After the port register moves, extraction read again over the placement estimates"
 repair_design -slew_margin 10
 figures "After design repair"
-# The setup repair keeps the buffers that the design repair put in (30 slew
-# pins after it otherwise, eco-5) and works to a margin for the new wires
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
-figures "After setup repair"
+# No setup repair here. On the swap ECO's database of signoff-11 it took
+# the worst slack from -21.20 to -20.82 ps and the total from -0.329 to
+# -0.458 ns, since each net that it touches trades its extraction for a
+# placement estimate; after the long-net split below it lost 6.9 ps of
+# the split's gain.
 # Long nets on the paths that still fail: the worst path of signoff-11
 # crosses the die from the input wr_commit_pos[6] on the east edge to the
 # fetch unit on the west, and one 160 um net of it, unbuffered, takes about
-# 110 ps at SS, which the setup repair's own buffering left. Each net on a
+# 110 ps at SS, which the routing stage's repair left. Each net on a
 # failing path whose load lies more than split_length from its driver gets a
 # buffer halfway, for that load and the loads within 20 um of it. The
 # legalization below finds its site.
@@ -306,10 +307,6 @@ proc split_long_nets {} {
 }
 set long_splits [split_long_nets]
 figures "After $long_splits long-net splits"
-if {$long_splits} {
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_iterations $repair_iterations
-  figures "After the second setup repair"
-}
 repair_design -slew_margin 10
 figures "After the second design repair"
 # The design repair judges slew on its own estimate of each net and leaves
