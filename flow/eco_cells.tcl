@@ -132,9 +132,13 @@ foreach inst [$block getInsts] {
 # early have no buffer to leave and are only reported. The port registers
 # here are the flops on paths from and to every port but the clock and the
 # scan ports, the resets and cfg_clken included, and the mean is theirs;
-# the window leaves 6.875 ps of the specification's 46.875 ps to the route
-# that follows.
-set eco_port_window 40.0
+# the window leaves 1.875 ps of the specification's 46.875 ps to the route
+# that follows. With 40 ps, row_open moved two buffers up to 17 ps after
+# the mean, and its own input path, which the tree had given useful skew,
+# then missed setup by 14.9 ps; one buffer leaves it at 42.9 ps. The flow's
+# arrivals read about 2 ps more than the sign-off's (65.6 against 63.3 ps
+# for row_open in signoff-11).
+set eco_port_window 45.0
 proc clk_arrival {name} {
   return [expr {[get_property [get_pins $name/CLK] arrival_max_rise]}]
 }
