@@ -1,20 +1,4 @@
-# ECO with new cells on the routed database, after the swap ECO (eco-5,
-# eco-6, eco-7).
-# ECO_STEP repair: extract the swap ECO's database; move each port register
-# whose clock arrives more than eco_port_window after the port registers'
-# mean up its chain of delay buffers; repair slew, setup and hold on the
-# extraction with new and resized cells; legalize them with every other
-# cell locked; take the detailed wires off the nets whose pins changed or
-# moved and off the nets of the router's last markers.
-# ECO_STEP guides, which the repair step starts: global routes for those
-# nets, over the wires of the others.
-# ECO_STEP reroute: every signal wire comes off, and the detailed router
-# routes the whole block along the guides, the routing stage's for the
-# nets that kept their wires and the new ones for the others, in a session
-# of its own (the router and the timer do not fit in memory together,
-# eco-2). A route of the unwired nets alone, over the kept wires, ran its
-# first pass over the whole die all the same and stood at 2.35 million
-# markers at 30% of it (eco-6).
+# ECO with new cells on the swap ECO's database, routed whole again
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] skew.tcl]
@@ -24,6 +8,11 @@ set out_dir $build_dir/eco_cells
 file mkdir $out_dir
 set step $::env(ECO_STEP)
 
+# Detailed route in a session of its own, since the router and the timer
+# do not fit in memory together (eco-2). Every signal wire comes off and
+# the whole block routes along the guides: a route of the changed nets
+# alone over the kept wires still ran its first pass over the whole die and
+# stood at 2.35 million markers at 30% of it (eco-6).
 if {$step eq "reroute"} {
   read_db $out_dir/repaired.odb
   set block [ord::get_db_block]
@@ -59,7 +48,8 @@ if {$step eq "reroute"} {
   exit
 }
 
-# ECO_STEP guides: global routes for the nets without wires. The global
+# Global routes for the nets without wires, started by the repair session.
+# The global
 # router counts the detailed wires of every other net as blockages (its
 # resources on M2 fall from 1.43 to 0.81 million tracks), so the routing
 # stage's derating of 0.22, meant for a block without wires, is left out,
@@ -79,6 +69,7 @@ if {$step eq "guides"} {
   exit
 }
 
+# Repair session
 read_db $build_dir/eco/$design.odb
 read_libraries
 set ::clock_tree_built 1
