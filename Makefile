@@ -28,7 +28,7 @@ SDC := constraints/fhc.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all kit synth floorplan scan pdn place cts route eco reroute finish views \
-	signoff ci ci-flow eco-cells check-floorplan check-floorplan-final clock-report bench-far-spread supply-points early image image-route clean-flow
+	signoff ci ci-flow eco-cells eco-final check-floorplan check-floorplan-final clock-report bench-far-spread supply-points early image image-route clean-flow
 
 all: place
 
@@ -107,10 +107,10 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/global.odb
 	  || { tail -40 $(@D)/route.log; exit 1; }
 	cat $(@D)/time.txt
 
-# Repair with new cells on the extraction of the swap ECO's database; the
-# nets whose pins changed get global routes over the other nets' wires,
-# and the detailed router then routes the whole block again along the
-# guides (eco-5 to eco-7)
+# Trial, outside make signoff: repair with new cells on the extraction of
+# the swap ECO's database; the nets whose pins changed get global routes
+# over the other nets' wires, and the detailed router then routes the whole
+# block again along the guides (eco-5 to eco-7)
 eco-cells: $(BUILD)/eco_cells/$(DESIGN).odb
 $(BUILD)/eco_cells/repaired.odb: flow/eco_cells.tcl flow/ports.tcl flow/skew.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
@@ -132,6 +132,17 @@ $(BUILD)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/route/$(D
 	  || { tail -40 $(@D)/apply.log; exit 1; }
 	cat $(@D)/time.txt $(@D)/time_apply.txt
 
+# Trial, outside make signoff: threshold swaps again, on the route of the
+# ECO with new cells (eco-7)
+eco-final: $(BUILD)/eco_final/$(DESIGN).odb
+$(BUILD)/eco_final/$(DESIGN).odb: flow/eco.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco_cells/$(DESIGN).odb
+	mkdir -p $(@D)
+	ECO_SOURCE=eco_cells ECO_DIR=eco_final ECO_STEP=swap $(RUN) $(@D)/time.txt $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -40 $(@D)/eco.log; exit 1; }
+	ECO_SOURCE=eco_cells ECO_DIR=eco_final ECO_STEP=apply $(RUN) $(@D)/time_apply.txt $(OPENROAD) flow/eco.tcl > $(@D)/apply.log 2>&1 \
+	  || { tail -40 $(@D)/apply.log; exit 1; }
+	cat $(@D)/time.txt $(@D)/time_apply.txt
+
 # Trial, outside make signoff: the nets of the detailed route's last markers
 # and of flow/eco_reroute_nets.txt routed again on the swap ECO's database
 # (signoff-10, "Reroute of the marker nets")
@@ -149,7 +160,7 @@ LEF_FILES = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS_FILES = $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 finish: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco_cells/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: flow/finish.tcl $(FLOW_FILES) $(SDC) $(BUILD)/eco/$(DESIGN).odb
 	mkdir -p $(@D)
 	$(RUN) $(@D)/time.txt $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }
@@ -258,7 +269,7 @@ signoff: finish views
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_cells $(BUILD)/final $(BUILD)/views
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_cells $(BUILD)/eco_final $(BUILD)/final $(BUILD)/views
 
 -include model/model.mk
 -include checks/checks.mk

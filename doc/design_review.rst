@@ -521,3 +521,25 @@ Each is followed to a run that shows the cause and the fix.
        again.
      - signoff-9 (release run of fc919b0): 282 supply pins joined in the
        finish step, grid check 7 of 7.
+   * - L21
+     - The sign-off of signoff-11 found one port register,
+       ``u_copy.row_open``, clocked 63.3 ps after the port registers' mean
+       at SS (limit 46.875 ps), and its worst setup path ran from the input
+       ``wr_commit_pos[6]`` to ``u_fetch.commit_line_q[7]``, clocked 37 ps
+       before that mean.
+     - High
+     - Both come from the useful-skew passes, which judge on placement
+       estimates and global routes and count a port register's window from
+       the mean of every register. ``row_open`` had been moved behind three
+       delay buffers, and the input path's registers, being port
+       registers, could not move later within that window. The ECO with
+       new cells now works on the extraction with the sign-off's set of
+       port registers (the flops on paths from and to every port but the
+       clock and the scan ports) and their own mean: a port register more
+       than 45 ps after the mean moves up its delay chain, and one pass of
+       skew moves follows. A 163 um net on the input path with no buffer
+       gets one halfway.
+     - eco-7: ``row_open`` one buffer up, 65.6 to 42.9 ps after the mean
+       on the flow's figures; the skew pass moved 30 registers later and 2
+       earlier (-44.5 to -21.2 ps on the extraction), the split took the
+       worst path to -13.4 ps.

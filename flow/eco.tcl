@@ -13,12 +13,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-set out_dir $build_dir/eco
+# Stage folders read and written: route and eco in the flow, eco_cells and
+# eco_final in the trial after the ECO with new cells (eco-7)
+set source_dir [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set out_dir $build_dir/[expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "eco"}]
 file mkdir $out_dir
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "swap"}]
 # Passes of swaps, each on the paths that still fail
 set eco_passes 6
-read_db $build_dir/route/$design.odb
+read_db $build_dir/$source_dir/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow

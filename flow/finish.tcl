@@ -4,7 +4,7 @@ set_thread_count $threads
 
 set out_dir $build_dir/final
 file mkdir $out_dir
-read_db $build_dir/eco_cells/$design.odb
+read_db $build_dir/eco/$design.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints flow
