@@ -80,6 +80,8 @@ signoff-9   03d2f9e (ROB_DEPTH 64)  release 1.0 (fc919b0)            -18.5     -
 eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -0.021    +5.0     n/a       n/a  n/a      30,089
 signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off OPEN, one short         -33.2     -0.418    -14.7    0         3    111,541  30,023
 eco-6       f4ad81a (ROB_DEPTH 64)  ECO with cells, reroute failed   -9.98     -0.162    n/a      3 (ECO)   n/a  n/a      30,078
+signoff-11  5b5efc9 (ROB_DEPTH 64)  sign-off OPEN, no marker         -26.1     -0.371    -7.4     0         0    112,228  30,077
+eco-7       5b5efc9 (ROB_DEPTH 64)  ECO with cells, whole reroute   -69.7     -3.111    met      0         0    n/a      30,393
 ==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
@@ -266,6 +268,11 @@ The records:
   route of those nets routed every net again over the kept wires while
   their guides stayed (2.35 million markers), and with the guides cleared
   it ran out of a 24 GB cap.
+* ``eco-7.rst``: the ECO with new cells on signoff-11's swap ECO, whole
+  block routed again along the guides with no marker; the sign-off's
+  timing of that route: every hold check met, setup -69.7 ps at SS and 90
+  slew pins at SS on nets that it had not touched; swaps again on the new
+  route: -18.2 ps on the flow's extraction, 79 slew pins.
 * ``signoff-11.rst``: the release run of 5b5efc9 (the restart mends):
   SIGNOFF FAIL (routing and lvs only on signoff-10's stale pending rows,
   clocks on one port register at 63.3 ps); open slack (-26.1 ps at SS, hold

@@ -54,50 +54,32 @@ The layout of main's RTL is signoff-11
 ([runs/signoff-11.rst](runs/signoff-11.rst)): `make signoff` on a clean
 clone of 5b5efc9, whose routing stage went on with the flow of 832e11d
 after a GRT-0183 stop (L19) and whose sign-off ran with the configuration
-of c42d602. Its detailed route ended with no marker, and the sign-off's
-routing and LVS checks fail only on the pending rows of signoff-10's short,
-which this layout does not have. The machine's `signoff` command gave
-`SIGNOFF FAIL` for `fhc` (23 checks pass; `routing`, `lvs` and `clocks`
-fail; `slack` and `electrical` open). `clocks` fails on one port register,
-`u_copy.row_open`, at 63.3 ps from the mean at SS and 51.0 ps at TT
-against 46.875 ps, not yet traced. Setup misses by 26.1 ps at SS on 38
-endpoints, the worst from the input `wr_commit_pos[6]` through the restart
-change's commit select; hold by 7.4 ps at FF on 53 endpoints; 20, 13 and 23
-scan-enable pins of clock-gate copies exceed the slew limit at SS, TT and
-FF. The own checks pass. With `signoff/pending` of f861c47, which lists
-slack, electrical and clocks with these figures and no longer routing and
-lvs, the sign-off run again on the same build gave `SIGNOFF OPEN` for
-`fhc` (25 checks pass; slack, clocks and electrical open), and
-`runs/signoff.csv` holds its figures. The targets table and the open list
-below still give signoff-10's layout figures unless a row names
-signoff-11.
+of c42d602. Its detailed route ended with no marker. Run again on the same
+build with every miss in `signoff/pending` (f861c47), the machine's
+`signoff` command gives `SIGNOFF OPEN` for `fhc`: 25 checks pass, routing,
+LVS, DRC, the grid and the static drop among them, and three stay open.
 
-The previous layout, of f4ad81a's RTL, is signoff-10
-([runs/signoff-10.rst](runs/signoff-10.rst)): a clean clone of f4ad81a
-placed, routed and swap-ECOed, then finished and judged by the sign-off with the flow
-of 491a800, whose scripts for those stages have the same content. The
-machine's `signoff` command gave `SIGNOFF FAIL` for `fhc` (24 checks pass,
-`routing` and `lvs` fail, `slack` and `electrical` open), and, run again on
-the same database once `signoff/pending` listed every miss, `SIGNOFF OPEN`
-with `slack`, `electrical`, `routing` and `lvs` open.
-The detailed route stopped at its cap of 40 passes with one M2 short
-between `_009122_` and `_011581_` under a core strap pair (L17), and the
-sign-off's routing check also finds an M4 end-of-line miss between VDD and
-`net21599` that the router's own check did not report. Setup misses by
-33.2 ps at SS on 38 endpoints, hold by 14.7 ps at FF, and 28 scan-enable
-pins of clock-gate copies exceed the slew limit at FF (9 at SS and TT).
-`scan_en` meets its shift budget with 1.49 ns to spare at SS, the static
-drop on the bump-grid points is 2.37% on VDD and 1.83% on VSS, and the
-own checks pass on the final database. The layout figures below are
-signoff-10's. A repair with new cells on its extraction reaches -9.98 ps
-with no slew pin (eco-6, [runs/eco-6.rst](runs/eco-6.rst)), but a detailed
-route of only the nets that it changes has not yet run to its end.
+| Open check | signoff-11 |
+|---|---|
+| `slack` | setup -26.1 ps at SS in `func` on 38 endpoints (TNS -0.371 ns), from the input `wr_commit_pos[6]` through the restart's commit select to `u_fetch.commit_line_q[7]`; hold -7.4 ps at FF on 53 endpoints, -5.0 ps at TT (10), -0.4 ps at SS (1, from `scan_in[9]`) |
+| `clocks` | one of 2,814 port registers, `u_copy.row_open`, 63.3 ps after the mean at SS and 51.0 ps at TT (limit 46.875 ps), behind three useful-skew delay buffers (L21) |
+| `electrical` | 20, 13 and 23 pins over the 320 ps slew limit at SS, TT and FF, mostly scan-enable pins of clock-gate copies (worst 373.6 ps at FF) |
+
+The own checks pass on its final database. A trial ECO with new cells on
+its swap ECO's database (eco-7, [runs/eco-7.rst](runs/eco-7.rst)) moved
+`row_open` one buffer up, gave the input path useful skew and a buffer,
+added 907 hold buffers, and routed the whole block again with no marker.
+On that route the sign-off's timing found every hold check met, but setup
+-69.7 ps at SS and 90 slew pins at SS on nets that the ECO had not
+touched; threshold swaps on the new route brought the flow's setup back
+to -18.2 ps with 79 slew pins. It is not the layout of record, and
+`make signoff` does not run it.
 
 How closure got here: the routed design was first judged whole in
 signoff-2 (setup -471 ps, hold -70 ps, port skew 104 ps against 46.9 ps,
 1,213 slew pins, 3.60% static drop). Each cause found since then was
 judged at the tree or on global routes before a detailed route; each is a
-finding of the routed design's review, L1 to L20 in
+finding of the routed design's review, L1 to L21 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that show
 it, and [runs/README.rst](runs/README.rst) tables every run.
 
@@ -111,11 +93,12 @@ it, and [runs/README.rst](runs/README.rst) tables every run.
 | signoff-8 | 8bc05de, continued at 9e88b01 | -18.5 ps (flow's figure) | -11.35 ps within `clk` (flow's figure) | 8 (flow's figure) | grid failed; the rest of the verdict was lost with the machine |
 | **signoff-9 (release 1.0)** | **fc919b0** | **-18.5 ps, 12 endpoints** | **-11.4 ps** | **8 / 8 / 8** | **slack, electrical** |
 | signoff-10 | f4ad81a (the four mends), finished at 491a800 | -33.2 ps, 38 endpoints | -14.7 ps | 9 / 9 / 28 | slack, electrical, routing and lvs (one M2 short, one M4 miss) |
+| signoff-11 | 5b5efc9 (the restart mends), flow of 832e11d | -26.1 ps, 38 endpoints | -7.4 ps | 20 / 13 / 23 | slack, clocks (one port register at 63.3 ps), electrical |
 
 ## Targets and results
 
-The layout figures come from signoff-10, the layout of the RTL of
-f4ad81a (the four mends), and the bench figures from the RTL of main,
+The layout figures come from signoff-11, the layout of main's RTL, and
+the bench figures from the RTL of main,
 unless the row names another run, each with its record in [runs/](runs/).
 *place-10* is the placement of the frozen RTL on the committed floorplan,
 and *far-spread-2* the bench's spread-latency test at each depth. Everything rests on the
@@ -131,80 +114,69 @@ power figure is an estimate.
 | `m_axi_rready` low with a response waiting | at most 4 cycles (interface) | at most 3 in every bench run, five seeds | `rready_limit` in every run | met in the bench |
 | Near copy latency, offsets 1 to 16384 | at most 9 cycles | 9, first at offset 5 from row byte 0, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
 | Far-hit latency (worst, incl. two rows of one way) | at most 9 cycles | 9, on the RTL and on the released netlist | signoff-9, `test=workload` | met, no margin |
-| Bench runs | all pass | 15 of 15 on the RTL of main; 24 of 24 on signoff-10's synthesized and final netlists (gatesim) | `signoff run --only design,bench,coverage,mutants` on main; signoff-10 | met |
+| Bench runs | all pass | 15 of 15 on the RTL of main; 24 of 24 on signoff-11's synthesized and final netlists (gatesim) | `signoff run --only design,bench,coverage,mutants` on main; signoff-11 | met |
 | Coverage | 90% of lines and branches | 99.93% lines, 99.68% branches (not reached: `fhc_fetch.sv` 503, and 734, where both response slots wait for the line cache at once, which the one-cycle fill wait no longer lets happen in the bench) | the same run on main | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 in control; mutant 97 (`fill_valid` without the done-queue limit, 96 in signoff-9) survives; a proof outside the repository showed it equivalent on release 1.0's line cache, and it was not run again on main's | the same run on main | met, one survivor |
 | Setup at SS after placement (goal) | WNS at least -47 ps | -2.76 ps, TNS -0.006 ns | place-10 | met |
-| Setup and hold in both modes, SS and FF, routed | no violation | setup -33.2 ps at SS in `func` on 38 endpoints (TNS -0.418 ns), met at TT (+94.9 ps) and FF (+159.1 ps) and in `shift` (+1.49 ns at SS, `scan_en` to the scan-enable pins); hold -14.7 ps at FF on 82 endpoints in both modes, -6.0 ps at TT (17), -5.8 ps at SS (1, from `scan_in[11]`) | signoff-10 | open |
-| Routing | no overflow, no open net | no overflow and no open net, but one M2 short left by the detailed route at its cap of 40 passes and one M4 end-of-line and spacing miss to VDD; 1,265,194 um of wire | signoff-10 | open |
-| Cells | about 50,000 (ceiling 100,000) | 92,461 synthesized, 111,541 standard cells in the final database | signoff-10 | synthesized under the ceiling, placed over it |
-| SLVT share | at most 35% | 9.9% of the standard cells | signoff-10, `make check-vt` | met |
-| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 52.0% before placement, 57.6% in the final database | signoff-10 | met, frozen |
-| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, no instance and no shape on M1 to M4 or V1 to V4 inside it | signoff-10, `make check-floorplan-final` | met |
-| Pin edges, macro orientation | as specified | all pass on the final database | signoff-10, `make check-floorplan-final` | met |
-| Scan | 16 chains within one flop | 16 chains of 1,102 or 1,103 flops, all 17,634, shift simulated bit-exactly through every chain on the final database | signoff-10, `make check-scan` | met |
-| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-10 | met |
-| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 42.6 ps (SS), 32.7 ps (TT) and 27.2 ps (FF) of the mean; clock slew 38.8 ps at TT | signoff-10 | met |
-| Slew and capacitance | Liberty and 320 ps | 9 pins over at SS and TT and 28 at FF, in both modes, scan-enable pins of clock-gate copies (worst `_146324__copy_17/SE`, 382.6 ps at FF); no capacitance miss | signoff-10 | open |
-| Static IR drop | at most 3% per rail | VDD 2.37% (16.6 mV, at a clock delay buffer at (25.4, 145.5) um), VSS 1.83% (12.8 mV, at the tag macro `u_tags_high`), on the 72 points a rail of the 50 um bump grid | signoff-10 | met |
-| Power, typical corner, workload | (reported) | 117.6 mW, 89.3 mW of it in the SRAMs | signoff-10 | estimate |
-| Control outputs known after reset | no X | pass | signoff-10's synthesized netlist, `make check-xprop` | met |
-| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass, 99,350 timed endpoints with `scan_en` timed in `shift` | signoff-10 | met |
-| DRC, LVS | no class beyond a stock block's | DRC passes; LVS finds the one short | signoff-10 | DRC met, LVS open |
+| Setup and hold in both modes, SS and FF, routed | no violation | setup -26.1 ps at SS in `func` on 38 endpoints (TNS -0.371 ns), met at TT (+85.6 ps) and FF (+147.9 ps) and in `shift` (+2.44 ns at SS, `scan_en` to the scan-enable pins); hold -7.4 ps at FF on 53 endpoints in both modes, -5.0 ps at TT (10), -0.4 ps at SS in `func` and -1.0 ps in `shift` (1, from `scan_in[9]`) | signoff-11 | open |
+| Routing | no overflow, no open net | no marker after 14 passes of the detailed route, and the sign-off's routing check passes; 1,268,716 um of wire, 1,578,581 vias | signoff-11 | met |
+| Cells | about 50,000 (ceiling 100,000) | 92,387 synthesized, 112,228 standard cells in the final database | signoff-11 | synthesized under the ceiling, placed over it |
+| SLVT share | at most 35% | 8.2% of the standard cells | signoff-11, `make check-vt` | met |
+| Utilization and outline | 52%, 3:2, fixed at RTL freeze | 285.12 x 190.08 um (54,196 um2), 52.0% before placement, 57.7% in the final database | signoff-11, `make check-floorplan-final` | met, frozen |
+| Keep-out 20 um at 40%/60% | no cells, no routing below M5 | x and y 104.05 to 124.05 um, no instance and no shape on M1 to M4 or V1 to V4 inside it | signoff-11, `make check-floorplan-final` | met |
+| Pin edges, macro orientation | as specified | all pass on the final database | signoff-11, `make check-floorplan-final` | met |
+| Scan | 16 chains within one flop | 16 chains of 1,103 or 1,104 flops, all 17,661, shift simulated bit-exactly through every chain on the final database | signoff-11, `make check-scan` | met |
+| Signal layers | M1 to M7 | routes on M2 to M7, none on M1, M8 or M9 | signoff-11 | met |
+| Clock skew at port registers, clock slew | at most 46.875 ps, 60 ps | port registers within 63.3 ps (SS), 51.0 ps (TT) and 44.4 ps (FF) of the mean, one register over at SS and TT (`u_copy.row_open`, L21); clock slew 40.7 ps at TT | signoff-11 | open |
+| Slew and capacitance | Liberty and 320 ps | 20 pins over at SS, 13 at TT and 23 at FF, in both modes, scan-enable pins of clock-gate copies and at SS 9 logic-cell inputs (worst `_146147__copy_27/SE`, 373.6 ps at FF); no capacitance miss | signoff-11 | open |
+| Static IR drop | at most 3% per rail | VDD 2.12% (14.8 mV, at a clock delay buffer at (25.4, 146.6) um), VSS 1.97% (13.8 mV, at a clock buffer at (25.4, 131.8) um), on the 72 points a rail of the 50 um bump grid | signoff-11 | met |
+| Power, typical corner, workload | (reported) | 117.4 mW, 89.3 mW of it in the SRAMs | signoff-11 | estimate |
+| Control outputs known after reset | no X | pass | signoff-11's synthesized netlist, `make check-xprop` | met |
+| Constraints (sdc, constrained, exceptions) | sign-off's checks | pass, 99,434 timed endpoints with `scan_en` timed in `shift` | signoff-11 | met |
+| DRC, LVS | no class beyond a stock block's | both pass | signoff-11 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and the review tables, the Murphi models of the
 line-state protocol and the scan pipeline (`make model`), the complete RTL
 (frozen at 03d2f9e with the outline derived from it, and mended at
-a2118ef and f4ad81a), the bench with its reference model and directed
-tests for every review finding and for each of the four mends, coverage and
-mutants above their bars, constraints for both modes, and the flow through
-detailed routing, GDS and the hand-off package. The release run of fc919b0
-(signoff-9) passes 26 sign-off checks, among them routing, grid, static
-drop, clocks, DRC and LVS, and every own check. The layout of main's RTL
-(signoff-10) passes 24, among them the grid, the static drop on the
-bump-grid points, the clocks, DRC, and `slack`'s shift-mode setup with
-`scan_en` timed, and every own check. Every flow stage has a script and a
-make target, and the review of the routed design
-([doc/design_review.rst](doc/design_review.rst), L1 to L20) follows each
+a2118ef, f4ad81a, cbe794e and 5b5efc9), the bench with its reference model
+and directed tests for every review finding and for each of the six mends,
+coverage and mutants above their bars, constraints for both modes, and the
+flow through detailed routing, GDS and the hand-off package. The release
+run of fc919b0 (signoff-9) passes 26 sign-off checks and every own check.
+The layout of main's RTL (signoff-11) passes 25, among them routing, LVS,
+DRC, the grid, the static drop on the bump-grid points and `slack`'s
+shift-mode setup with `scan_en` timed, and every own check. Every flow
+stage has a script and a make target, and the review of the routed design
+([doc/design_review.rst](doc/design_review.rst), L1 to L21) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
 f8a49a2 with an empty HOME in 715 s on five cores (`CPUS=10-14
 THREADS=5`, beside a release run).
 
-Open, in order of work. First, `routing` and `lvs` of signoff-10: one M2
-short that the detailed route left at its cap, in a cluster of AO32 and
-AO221 cells under a core strap pair whose via stacks reach every rail
-(L17), and one M4 end-of-line miss to VDD that the router's own check did
-not report. A reroute of only those nets on the swap ECO's database
-(`make reroute`) stopped three times on pins without an access point
-(DRT-1231) on nets that had kept their wires, each now listed for the
-next try, and has not run to its end.
-Then `slack` and `electrical`, which have each been missed by more than
-three release runs with different fixes (signoff-4 to signoff-10), so they
-stay in `signoff/pending` with signoff-10's figures and the best ones,
-those of signoff-9:
+Open, in order of work. `slack` and `electrical` have each been missed by
+more than three release runs with different fixes (signoff-4 to
+signoff-11), and `clocks` came back in signoff-11, so all three stay in
+`signoff/pending` with signoff-11's figures:
 
-- Setup at SS: -33.2 ps on 38 endpoints in signoff-10 (-18.5 ps on 12 in
-  signoff-9), -91.1 ps on the extraction before the swap ECO, where the
-  routing stage ended at -41.25 ps on its global routes (1.1 scale). The
-  worst path runs from the copy unit's `m_low_select[2]` through a BUFx2
-  that drives 24 loads at a 183 ps slew to the near history's output
-  register. The ECO only swaps cells for their twins of another
-  threshold, since any cell it adds or resizes needs a detailed route
-  (L12). The ECO with new cells (`make eco-cells`, eco-5 and eco-6)
-  reaches -9.98 ps with no slew pin on signoff-10's extraction; its
-  detailed route of only the 2,811 nets that it changes routed every net
-  again while their guides stayed, and with those guides cleared it ran
-  out of memory at a 24 GB cap, so it gives no routed figure yet.
-- Hold: -14.7 ps at FF on 82 endpoints in both modes, -6.0 ps at TT (17)
-  and -5.8 ps at SS from the input `scan_in[11]` (signoff-9: -11.4 ps at
-  FF). The worst are scan connections with no cell between two reorder
-  buffer registers behind different clock-gate copies, 54 ps apart at FF.
-- Slew: 9 scan-enable pins of clock-gate copies at SS and TT and 28 at FF,
-  up to 382.6 ps against 320 ps (signoff-9: 8 pins, 372 ps). The design
-  repair reads those nets under the limit on its own estimate, before and
-  after the route.
+- Setup at SS: -26.1 ps on 38 endpoints in signoff-11 (best, signoff-9:
+  -18.5 ps on 12), -125.5 ps on the flow's extraction before the swap ECO. The
+  worst paths run from `wr_commit_pos` on the east edge across the die to
+  the fetch unit's `commit_line_q`, clocked 37 ps before the port
+  registers' mean, over a 163 um net with no buffer (L21). The swap ECO
+  cannot add cells, and the trial ECO with new cells (eco-7) fixed this
+  path but its full reroute moved the misses to other nets.
+- Hold: -7.4 ps at FF on 53 endpoints in both modes, -5.0 ps at TT (10)
+  and -0.4 ps at SS from `scan_in[9]`, the worst scan connections into
+  `u_fetch.state_q`. eco-7's 907 hold buffers met every hold check on its
+  route.
+- Port register spread: `u_copy.row_open` at 63.3 ps from the mean at SS
+  (L21). eco-7 moves it one delay buffer up (42.9 ps on the flow's
+  figures); the sign-off of its route was not read for this check.
+- Slew: 20, 13 and 23 pins at SS, TT and FF, up to 373.6 ps against
+  320 ps (best, signoff-9: 8 pins, 372 ps). The design repair reads the
+  scan-enable nets of clock-gate copies under the limit on its own
+  estimate, before and after the route. eco-7's route had 90 at SS.
 - Mutant 97 (`fill_valid` with the done-queue limit stuck open; 96 in
   signoff-9) survives
   the bench, and no test can catch it: a k-induction proof (SymbiYosys,
@@ -221,9 +193,9 @@ those of signoff-9:
 - Hold delay cells on the R inputs. Each data input takes two HB4xp67 cells
   (cts-10), because its minimum delay counts from the early clock at the
   mean and its flops capture on the late clock; one cell is not reached.
-- Placed cells exceed 100,000: signoff-10's final database holds 111,541
+- Placed cells exceed 100,000: signoff-11's final database holds 112,228
   standard cells with the tree, repair and hold cells; the synthesized
-  count (92,461) is within it.
+  count (92,387) is within it.
 - The far throughput meets its goal with a fixed 300-cycle read latency
   (9.15 B/cycle at `ROB_DEPTH` 64), but falls to about 3.0 to 4.2 B/cycle
   with reads due 200 to 400 cycles after their request (bench test
@@ -260,13 +232,15 @@ those of signoff-9:
 - The top level cannot reach the thermal and process monitor inside the
   keep-out except over the block's own M5 to M7 signal layers, which have
   no reserved corridor ([doc/integration.rst](doc/integration.rst)).
-- Flow weaknesses: the global-route parasitics read setup about 50 ps better than the
-  extraction; the detailed route's markers under core strap pairs (L17)
-  came back in signoff-10 as the M2 short above, and their cause is not
-  fixed; the
-  routing stage's incremental repair can stop on GRT-0183 (L19); and the
-  useful-skew passes leave idle and dont_touch delay buffers that later
-  steps mend (L18, L20).
+- Flow weaknesses: the global-route parasitics read setup about 50 ps
+  better than the extraction; the detailed route's markers under core
+  strap pairs (L17) left one short in signoff-10 but none in signoff-11,
+  and their cause is not fixed; the routing stage's incremental repair can
+  stop on GRT-0183 (L19); the useful-skew passes leave idle and dont_touch
+  delay buffers that later steps mend (L18, L20) and judge port registers
+  on estimates (L21); and a cell added after the detailed route needs a
+  whole route again, which moves setup and slew misses on untouched nets
+  (eco-7).
 
 ## Hand-off package
 
@@ -279,12 +253,11 @@ and a `MANIFEST.txt` with a line on each file, the commit and the
 database. The models rest on the SRAMs' typical-only views and are
 estimates. [doc/integration.rst](doc/integration.rst) tells the top level
 how to place, power, clock, reset, test and time the block, with the
-figures of signoff-10 and of the package that it built. signoff-10's
-database fails routing and LVS, so its package is not a hand-off, and
-release 1.0's package (signoff-9, [runs/signoff-9.rst](runs/signoff-9.rst),
-"Views read") is the last one without a routing or LVS failure. No view is
-committed: `make views` on a clean clone of fc919b0 rebuilds the release's
-package in about five hours.
+figures of signoff-11 and of the package that it built. signoff-11 passes
+routing and LVS but is not signed off, and release 1.0's package
+(signoff-9, [runs/signoff-9.rst](runs/signoff-9.rst), "Views read") is
+the last released one. No view is committed: `make views` on a clean
+clone of fc919b0 rebuilds the release's package in about five hours.
 
 ## Using the repository
 
@@ -310,7 +283,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
 | `make route ROUTE_ITERATIONS=N` | The detailed route with at most N repair passes (40 by default; a marker left fails the sign-off's routing check) |
 | `make reroute` | A trial outside `make signoff`: the nets of the detailed route's last markers and of `flow/eco_reroute_nets.txt` routed again on the swap ECO's database; not yet run to its end (runs/signoff-10.rst) |
-| `make eco-cells` | A trial outside `make signoff`: repair with new cells on the extracted routed database, wires taken off the changed nets alone, their global routes, and a detailed route of those nets in a session of its own; not yet run to its end (runs/eco-5.rst, runs/eco-6.rst) |
+| `make eco-cells` | A trial outside `make signoff`: on the swap ECO's database, port registers moved up their delay chains, one useful-skew pass, long nets split, slew and hold repaired with new cells, then the whole block routed again (runs/eco-7.rst) |
+| `make eco-final` | A trial outside `make signoff`: threshold swaps again on the route of `make eco-cells` (eco-7) |
 
 `build/` is a scratch folder; every result is rebuilt by `make` from the
 committed files.
