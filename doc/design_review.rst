@@ -391,7 +391,14 @@ Each is followed to a run that shows the cause and the fix.
        at 10% but stopped at a 24 GB cap; at 44 GB it reached 2.35
        million markers at 30% again. The repair session extracts before
        it writes the router's database, and extraction drops the router's
-       patches, which is the likely cause (not checked further). Open.
+       patches, which is the likely cause (not checked further). eco-7,
+       on signoff-11's swap ECO: every wire taken off and the whole block
+       routed along the guides, with no marker after the route (4,427 s,
+       40.3 GB). Hold was then met at every corner in the sign-off's
+       timing, but setup read -69.7 ps at SS and 90 pins broke the slew
+       limit at SS, on nets that the ECO had not touched; swaps again on
+       that route gave -18.2 ps and 79 slew pins on the flow's extraction.
+       Open.
    * - L13
      - 256 pins over the slew limit at SS after routing (signoff-3), where
        the routing stage's repair had left 61 on the global routes, mostly
