@@ -100,3 +100,27 @@ a net that the design repair had rebuffered on placement estimates
 (``flow/eco.tcl`` with the new route as its source, 551 swaps to SLVT,
 no hold endpoint left within ``clk``), took setup back to -18.2 ps, but 79
 slew pins remain, against 32 on signoff-11's swap ECO.
+
+Sign-off timing of the route
+----------------------------
+
+``signoff run signoff/fhc.toml --only slack,clocks,electrical`` with its own
+output folder, on the finished database of the route before the second
+swaps (the repair's route as ``make finish`` wrote it):
+
+=========================  ==============================================
+Check                      eco-7 route (signoff-11 for comparison)
+=========================  ==============================================
+Setup, ``func``, SS        -69.7 ps on 171 endpoints, TNS -3.111 ns
+                           (-26.1 ps on 38), worst ``send_row[6]`` to
+                           ``out_tdata[90]``
+Setup, TT, FF, ``shift``   met
+Hold, every corner, mode   met, +5.8 ps at FF in ``func`` (-7.4 ps)
+Slew pins, SS / TT / FF    90 / 33 / 41 (20 / 13 / 23), worst
+                           ``_138446_/B`` 474.7 ps at SS
+=========================  ==============================================
+
+The swapped database of the second swap ECO was finished in a scratch
+folder and its sign-off timing started, but neither its figures nor the
+clocks check of either database had been read when this record was
+written.
