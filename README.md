@@ -282,7 +282,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run's figures |
 | `make route ROUTE_MEMORY_GB=N` | The detailed route with its address space capped at N GB (46 by default) |
 | `make route ROUTE_ITERATIONS=N` | The detailed route with at most N repair passes (40 by default; a marker left fails the sign-off's routing check) |
-| `make reroute` | A trial outside `make signoff`: the nets of the detailed route's last markers and of `flow/eco_reroute_nets.txt` routed again on the swap ECO's database; not yet run to its end (runs/signoff-10.rst) |
+| `make reroute` | A trial outside `make signoff` and CI, kept for signoff-10's database, whose last markers and the nets of `flow/eco_reroute_nets.txt` it routes again on the swap ECO's database; it runs at 491a800 on that build (runs/signoff-10.rst), never ran to its end, and signoff-11's layout, with no marker, does not need it |
 | `make eco-cells` | A trial outside `make signoff`: on the swap ECO's database, port registers moved up their delay chains, one useful-skew pass, long nets split, slew and hold repaired with new cells, then the whole block routed again (runs/eco-7.rst) |
 | `make eco-final` | A trial outside `make signoff`: threshold swaps again on the route of `make eco-cells` (eco-7) |
 
