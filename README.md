@@ -71,9 +71,11 @@ its swap ECO's database (eco-7, [runs/eco-7.rst](runs/eco-7.rst)) moved
 added 907 hold buffers, and routed the whole block again with no marker.
 On that route the sign-off's timing found every hold check met, but setup
 -69.7 ps at SS and 90 slew pins at SS on nets that the ECO had not
-touched; threshold swaps on the new route brought the flow's setup back
-to -18.2 ps with 79 slew pins. It is not the layout of record, and
-`make signoff` does not run it.
+touched. Threshold swaps on the new route then gave setup -15.3 ps at SS
+on 27 endpoints with every hold check met, but 69, 31 and 40 slew pins at
+SS, TT and FF (the sign-off's `slack` and `electrical` checks alone; no
+whole sign-off). It is not the layout of record, and `make signoff` does
+not run it.
 
 How closure got here: the routed design was first judged whole in
 signoff-2 (setup -471 ps, hold -70 ps, port skew 104 ps against 46.9 ps,
@@ -169,14 +171,15 @@ signoff-11), and `clocks` came back in signoff-11, so all three stay in
 - Hold: -7.4 ps at FF on 53 endpoints in both modes, -5.0 ps at TT (10)
   and -0.4 ps at SS from `scan_in[9]`, the worst scan connections into
   `u_fetch.state_q`. eco-7's 907 hold buffers met every hold check on its
-  route.
+  route, where setup came to -15.3 ps after the swaps.
 - Port register spread: `u_copy.row_open` at 63.3 ps from the mean at SS
   (L21). eco-7 moves it one delay buffer up (42.9 ps on the flow's
   figures); the sign-off of its route was not read for this check.
 - Slew: 20, 13 and 23 pins at SS, TT and FF, up to 373.6 ps against
   320 ps (best, signoff-9: 8 pins, 372 ps). The design repair reads the
   scan-enable nets of clock-gate copies under the limit on its own
-  estimate, before and after the route. eco-7's route had 90 at SS.
+  estimate, before and after the route. eco-7's route had 69 at SS after
+  its swaps, most of them on nets that it had not touched.
 - Mutant 97 (`fill_valid` with the done-queue limit stuck open; 96 in
   signoff-9) survives
   the bench, and no test can catch it: a k-induction proof (SymbiYosys,
