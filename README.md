@@ -47,8 +47,8 @@ mode now times `scan_en`, and the static drop's supply points follow the
 stated bump grid (`make supply-points`). On the RTL of main the bench
 passes 15 of 15, coverage is 99.93% of lines and 99.68% of branches, and
 the mutants are caught 30 of 30 and 19 of 20 in control (the survivor is
-the one of release 1.0). CI passed on a clean clone of f8a49a2 with an
-empty HOME in 715 s on five cores.
+the one of release 1.0). CI passed on a clean clone of 2273942 with an
+empty HOME in 800 s on five cores.
 
 The layout of main's RTL is signoff-11
 ([runs/signoff-11.rst](runs/signoff-11.rst)): `make signoff` on a clean
@@ -153,8 +153,8 @@ shift-mode setup with `scan_en` timed, and every own check. Every flow
 stage has a script and a make target, and the review of the routed design
 ([doc/design_review.rst](doc/design_review.rst), L1 to L21) follows each
 of its findings to a run. CI (`bash .ci/run`) passed on a clean clone of
-f8a49a2 with an empty HOME in 715 s on five cores (`CPUS=10-14
-THREADS=5`, beside a release run).
+2273942 with an empty HOME in 800 s on five cores (`CPUS=10-14
+THREADS=5`, beside two sign-off timing runs).
 
 Open, in order of work. `slack` and `electrical` have each been missed by
 more than three release runs with different fixes (signoff-4 to
