@@ -121,24 +121,28 @@ Slew pins, SS / TT / FF    90 / 33 / 41 (20 / 13 / 23), worst
 =========================  ==============================================
 
 The database of the second swap ECO was finished in a scratch folder and
-judged the same way:
+judged the same way, with the clocks check too:
 
 =========================  ==============================================
 Check                      eco-7 route after the second swaps
 =========================  ==============================================
 Setup, ``func``, SS        -15.3 ps on 27 endpoints, TNS -0.174 ns, worst
                            ``u_copy.head[86]`` to ``u_copy.row[8]``
-Hold, every corner, mode   met, +5.8 ps at FF in ``func``, +0.6 ps in
-                           ``shift``
+Hold, every corner, mode   met, worst +0.1 ps (SS, ``shift``), +0.5 ps at
+                           FF in ``func``
 Slew pins, SS / TT / FF    69 / 31 / 40, worst ``_138446_/B`` 474.7 ps
+Port register spread       42.0 ps at SS, 34.9 ps at TT, 31.2 ps at FF
+                           (limit 46.875 ps), ``row_open`` still the
+                           outermost; clock slew 41.6 ps
 =========================  ==============================================
 
 So the chain of the swap ECO, the ECO with new cells, a whole reroute and
-the swaps again meets hold and comes closer on setup than signoff-11
-(-15.3 against -26.1 ps), but leaves three times as many slew pins. The
-clocks check of these runs had not ended when this record was written, so
-the port register spread after the move of ``row_open`` is not known.
-Neither database had a whole sign-off, and signoff-11 stays the layout of
+the swaps again passes the clocks check, meets hold and comes closer on
+setup than signoff-11 (-15.3 against -26.1 ps), but leaves three times as
+many slew pins. That run's verdict, ``SIGNOFF FAIL`` with clocks failed,
+comes only from the clocks row of ``signoff/pending``, which names
+nothing that fails on this database. Neither database had a whole
+sign-off, and signoff-11 stays the layout of
 record. The next step is a slew repair that needs no reroute of untouched
 nets (the worst are rebuffered or long nets of the copy unit and the near
 history), and then a whole sign-off of the chain (``make eco-final`` and

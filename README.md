@@ -72,9 +72,10 @@ added 907 hold buffers, and routed the whole block again with no marker.
 On that route the sign-off's timing found every hold check met, but setup
 -69.7 ps at SS and 90 slew pins at SS on nets that the ECO had not
 touched. Threshold swaps on the new route then gave setup -15.3 ps at SS
-on 27 endpoints with every hold check met, but 69, 31 and 40 slew pins at
-SS, TT and FF (the sign-off's `slack` and `electrical` checks alone; no
-whole sign-off). It is not the layout of record, and `make signoff` does
+on 27 endpoints, every hold check met and the port registers within
+42.0 ps of their mean, but 69, 31 and 40 slew pins at SS, TT and FF (the
+sign-off's `slack`, `clocks` and `electrical` checks alone; no whole
+sign-off). It is not the layout of record, and `make signoff` does
 not run it.
 
 How closure got here: the routed design was first judged whole in
@@ -173,8 +174,8 @@ signoff-11), and `clocks` came back in signoff-11, so all three stay in
   `u_fetch.state_q`. eco-7's 907 hold buffers met every hold check on its
   route, where setup came to -15.3 ps after the swaps.
 - Port register spread: `u_copy.row_open` at 63.3 ps from the mean at SS
-  (L21). eco-7 moves it one delay buffer up (42.9 ps on the flow's
-  figures); the sign-off of its route was not read for this check.
+  (L21). eco-7 moves it one delay buffer up, and on its route the
+  sign-off's clocks check passes (42.0 ps at SS).
 - Slew: 20, 13 and 23 pins at SS, TT and FF, up to 373.6 ps against
   320 ps (best, signoff-9: 8 pins, 372 ps). The design repair reads the
   scan-enable nets of clock-gate copies under the limit on its own
