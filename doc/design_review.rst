@@ -549,4 +549,6 @@ Each is followed to a run that shows the cause and the fix.
      - eco-7: ``row_open`` one buffer up, 65.6 to 42.9 ps after the mean
        on the flow's figures; the skew pass moved 30 registers later and 2
        earlier (-44.5 to -21.2 ps on the extraction), the split took the
-       worst path to -13.4 ps.
+       worst path to -13.4 ps. On eco-7's route after the second swaps the
+       sign-off's clocks check passed (42.0 ps at SS) and setup read
+       -15.3 ps at SS, but that route is not signed off. Open.
