@@ -106,7 +106,8 @@ Sign-off timing of the route
 
 ``signoff run signoff/fhc.toml --only slack,clocks,electrical`` with its own
 output folder, on the finished database of the route before the second
-swaps (the repair's route as ``make finish`` wrote it):
+swaps (the repair's route as ``make finish`` wrote it; summary lines in
+``eco-7.txt``):
 
 =========================  ==============================================
 Check                      eco-7 route (signoff-11 for comparison)
@@ -118,6 +119,8 @@ Setup, TT, FF, ``shift``   met
 Hold, every corner, mode   met, +5.8 ps at FF in ``func`` (-7.4 ps)
 Slew pins, SS / TT / FF    90 / 33 / 41 (20 / 13 / 23), worst
                            ``_138446_/B`` 474.7 ps at SS
+Clocks                     every item met (signoff-11: one port register
+                           over)
 =========================  ==============================================
 
 The database of the second swap ECO was finished in a scratch folder and
