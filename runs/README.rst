@@ -81,7 +81,7 @@ eco-5       03d2f9e (ROB_DEPTH 64)  ECO with cells, reroute stopped  -8.67     -
 signoff-10  f4ad81a (ROB_DEPTH 64)  sign-off OPEN, one short         -33.2     -0.418    -14.7    0         3    111,541  30,023
 eco-6       f4ad81a (ROB_DEPTH 64)  ECO with cells, reroute failed   -9.98     -0.162    n/a      3 (ECO)   n/a  n/a      30,078
 signoff-11  5b5efc9 (ROB_DEPTH 64)  sign-off OPEN, no marker         -26.1     -0.371    -7.4     0         0    112,228  30,077
-eco-7       5b5efc9 (ROB_DEPTH 64)  ECO with cells, whole reroute   -69.7     -3.111    met      0         0    n/a      30,393
+eco-7       5b5efc9 (ROB_DEPTH 64)  ECO with cells, whole reroute    -69.7     -3.111    met      0         0    n/a      30,393
 ==========  ======================  ===============================  ========  ========  =======  ========  ===  =======  ==========
 
 Cells are those of the synthesized netlist for place-1 and of the placed
